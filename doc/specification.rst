@@ -1,0 +1,471 @@
+longyan-ec specification
+========================
+
+longyan-ec cancels the transmitter's own signal that couples back into the
+receive antenna of an FM and DAB on-channel transposer. Both the received
+stream and the transmit reference are split into 64 subbands by polyphase
+analysis banks. In every subband a complex NLMS filter of 32 taps estimates
+the coupling from the reference history and subtracts it from the received
+subband sample. A synthesis bank rebuilds the cancelled stream for the
+up-converter.
+
+The block is one flat level, ``longyan_ec``, in sky130hd with the kit's
+OpenRAM macros. The ports, registers and stream protocol are specified in
+the interface specification (``doc/interface.rst``).
+
+Rates and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Sample rate
+     - 8.192 Msps per stream
+     - requirements
+   * - clk
+     - 106.496 MHz, period 9.389 ns
+     - 13 x 8.192 MHz, period rounded down
+   * - aclk
+     - 53.248 MHz, period 18.778 ns
+     - clk / 2, rising edges on even clk edges
+   * - Shift clock
+     - 25 MHz (40 ns) on clk and aclk
+     - requirements
+   * - Sample slot
+     - 13 clk cycles
+     - one sample per stream per slot
+   * - Frame
+     - 48 slots, 624 cycles
+     - decimation 48
+   * - Subbands
+     - 64
+     - requirements
+   * - Lanes
+     - ``LANES`` = 4 (2 to 4)
+     - sizing parameter
+   * - Taps per subband
+     - 8 x ``LANES``
+     - each lane holds 8 taps of every subband
+   * - Lane pass
+     - 64 x 9 + 1 = 577 cycles
+     - 8 tap cycles and one history write per subband
+
+Number formats
+--------------
+
+Samples, subband values, taps and history words are complex, 16-bit two's
+complement, packed with the in-phase part in bits 31:16 and the quadrature
+part in bits 15:0. We read them as Q1.15. The prototype has 512 signed
+16-bit coefficients ``c[i]`` (Q1.15). Coefficient word ``a`` (0 to 255)
+holds ``c[2a]`` in bits 15:0 and ``c[2a+1]`` in bits 31:16.
+
+Rounding is always "round half up" on an arithmetic shift::
+
+    rnd(x, n) = (x + 2^(n-1)) >>> n        (n >= 1)
+    rnd(x, 0) = x
+
+``sat16`` clamps to -32768..32767 and ``sym16`` to -32767..32767. Every
+product and sum ahead of a rounding step is exact; the widths below are
+large enough that no intermediate value wraps.
+
+Analysis bank
+-------------
+
+Frame ``n`` consists of the samples of slots 0 to 47 of that frame, sample
+indices ``48n`` to ``48n + 47`` counted from the first slot after the grid
+is set. Its window is the last 512 samples of each stream, oldest first::
+
+    b[i] = x[48n + 47 - 511 + i]          i = 0..511  (x of negative index is 0)
+
+Windowing (one sum per stream and component)::
+
+    v[k] = sat16(rnd(sum over j=0..7 of c[64j + k] * b[64j + k], 15))   k = 0..63
+
+Transform: a 64-point radix-4 decimation-in-frequency FFT in three stages,
+scaled by one half per stage, so that ``X = DFT(v) / 8`` apart from
+rounding. Stage ``t`` (t = 0, 1, 2) has span ``L = 16, 4, 1``. For every
+group base ``g`` (a multiple of ``4L``) and index ``i`` (0 to L-1) the four
+operands are ``a_q = A[g + qL + i]``, q = 0..3. The butterfly is::
+
+    s0 = a0 + a2        s1 = a1 + a3
+    d0 = a0 - a2        d1 = a1 - a3
+    b0 = s0 + s1
+    b2 = s0 - s1
+    b1 = d0 - j*d1      (forward)       d0 + j*d1   (inverse)
+    b3 = d0 + j*d1      (forward)       d0 - j*d1   (inverse)
+
+and each output is turned by a twiddle factor and scaled::
+
+    m   = q * i * (16 / L)                 (0..45)
+    W   = (C[m], S[m])                     forward
+    W   = (C[m], -S[m])                    inverse
+    p   = b_q * W                          (exact complex product)
+    A[g + qL + i] = (sat16(rnd(Re p, 16)), sat16(rnd(Im p, 16)))
+
+with ``C[m] = round(32767 cos(2 pi m / 64))`` and
+``S[m] = round(-32767 sin(2 pi m / 64))`` (round to nearest, halves away
+from zero). The twiddle for ``m = 0`` is ``(32767, 0)`` and is multiplied
+like any other, so the hardware has one data path. After the last stage
+``X[s]`` stands at position ``r(s)``, where ``r`` reverses the three
+base-4 digits of ``s``.
+
+NLMS pass
+---------
+
+Subbands are processed in position order: position ``k`` (0 to 63) holds
+subband ``s = r(k)``. Every per-subband store (history, taps, the g store)
+is addressed by position. For one subband at frame ``n``, with ``x`` the
+reference subband sequence and ``d`` the received one:
+
+Update of frame n-1, with ``g`` and ``sh`` stored by frame n-1::
+
+    p    = x[n-1-t] * (g_r + j g_i)               (exact, 33 bits)
+    w[t] = sat16(w[t] + rnd(p, sh + 2))           per component, t = 0..31
+
+Filter of frame n, with the updated taps::
+
+    y    = sum over t=0..31 of conj(w[t]) * x[n-t]          (exact, 40 bits)
+    P    = sum over t=0..31 of |x[n-t]|^2                   (exact, 37 bits, unsigned)
+    e    = sym16(rnd((d[n] << 15) - y, 15))                 per component
+
+Step for frame n+1::
+
+    D    = P + DELTA;  D = max(D, 2^15)
+    L    = position of the leading one of D                 (15..36)
+    m    = D >> (L - 15)                                     (2^15 <= m < 2^16)
+    r    = min(floor(2^31 / m), 65535)
+    g_r  = sat16(rnd(MU *  e_r * r, 30))
+    g_i  = sat16(rnd(MU * -e_i * r, 30))
+    sh   = L - 15                                            (0..21)
+
+``e`` goes to synthesis as the cancelled subband sample ``Y[s]``. ``MU``
+(16-bit, unsigned, mu = MU / 65536) and ``DELTA`` (32-bit, unsigned, in
+units of 2^-30 of power) are the register values, taken once at the start
+of each lane pass. This is complex NLMS with ``y = w^H x`` and the step
+``mu conj(e) x / (delta + P)``: the update of frame n uses the error and
+the history of frame n-1, so that each tap and each history word is read
+once per frame. ``P`` is computed afresh in every frame from the 32 filter
+samples and carries no state.
+
+Tap ``t`` belongs to lane ``t / 8``. Each lane keeps, for every position,
+the eight history samples ``x[n-1-t]`` of its taps as a circular buffer of
+eight words. At tap ``t`` the lane reads ``x[n-1-t]`` and ``w[t]``, forms
+the new tap, writes it back and pairs it with ``x[n-t]``, which is the
+previous read of the same lane. For the lane's first tap that sample is the
+last read of the lane to the west (or the new sample ``X_ref[s]`` for lane
+0); it arrives in the eighth cycle, so the product is formed in the ninth.
+Sums are exact, so the order of products does not change the result. After
+its last read each lane writes the sample handed in from the west over its
+oldest slot; lane 0 writes ``X_ref[s]``. That write takes the ninth cycle
+of the next position, and one extra cycle at the end of the pass writes
+the last one.
+
+The partial products ``y`` and powers ``P`` of the lanes add along a chain
+from lane 0 to the last lane, with one register stage per lane. ``u_norm``
+sits at the east end. It forms ``e`` and the step (with two sequential
+dividers that take alternate positions), keeps ``g`` and ``sh`` for all 64
+positions in a register file, and broadcasts them west with one register
+stage per lane for the next frame's pass.
+
+Clearing pass
+-------------
+
+After rst_n is released, on a clear command and on every enable, a
+clearing pass writes zero to every word of hist, taps, dl_rx, dl_ref and
+ovl and to the g store, in 512 cycles with all memories at once. Frames are
+processed only after it: the first rx_valid after the pass sets the sample
+grid. fft_a and fft_s are written before they are read in every frame and
+are not cleared. Disabling the canceller stops every engine at once; the
+next enable clears again, so nothing of an earlier run reaches the output.
+
+Synthesis bank
+--------------
+
+For frame ``n`` the cancelled subband values ``Y[s] = e`` pass a 64-point
+inverse transform with the butterfly above (inverse signs and twiddles,
+one half per stage), so ``u = IDFT(Y) * 64 / 8`` apart from rounding, with
+``u[k]`` at position ``r(k)``. Windowing and overlap-add::
+
+    o[i]        = rnd(c[i] * u[i mod 64], 15)          i = 0..511, per component
+    out[48n + i] = sat16(out[48n + i] + o[i])          running sum, from 0
+
+``out[48n]`` to ``out[48n + 47]`` are complete after frame ``n`` and leave
+on tx_data in that order, one per slot. The prototype is scaled so that
+the chain of analysis, transforms and synthesis has unit gain, and its
+energy over every hop of 48 is nearly constant. The reference model
+(``model/``) holds its design.
+
+Frame schedule and latency
+--------------------------
+
+All times are clk cycles counted from the grid's first slot (cycle 0 is
+the first cycle of slot 0 of frame 0). The schedule is fixed and does not
+depend on the data or on missing samples; only the grid's start does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step for frame n
+     - Cycles (absolute)
+     - Note
+   * - Sample q enters dl
+     - 624n + 13q + 13
+     - the slot's sample, or zero
+   * - Windowing of both streams
+     - from 624n + 64 to about 624(n+1) + 8
+     - paced by the dl writes of the current frame
+   * - FFT of both streams
+     - ends by 624(n+1) + 560
+     - 384 butterfly reads and writes, after lane reads and window writes
+   * - Lane pass
+     - 624(n+1) + 560 + 9k for position k
+     - 577 cycles
+   * - e[k] into synthesis
+     - by 624(n+1) + 560 + 9k + 30
+     - last one by 624n + 1787, within two frames of the frame's end
+   * - Inverse FFT, windowing, overlap-add
+     - from the last e on
+     - 192 butterfly cycles, then 512 products
+   * - out[48n + i] on tx_data
+     - 2080 + 624n + 13i
+     - one per slot
+
+The first tx_valid is therefore at cycle 2080 after the first accepted
+rx_valid, and tx_valid then pulses once every 13 cycles while enabled.
+A received sample at index ``q`` reaches the output mainly as
+``out[q + 464]`` (the prototype's autocorrelation peaks at lag 0, so the
+direct path of the bank is 512 - 48 samples), at cycle
+``2080 + 13(q + 464)``. The latency from its rx_valid is therefore
+2080 + 6032 = 8112 cycles, against the limit of 8320.
+
+fft_a use
+---------
+
+fft_a is split into two halves by frame parity. In half ``h = n mod 2``,
+word ``128h + k`` holds the received stream's position ``k`` and word
+``128h + 64 + k`` the reference stream's. The windowing writes ``v[k]``
+there, the FFT works in place, and the lanes read position ``k`` of frame
+``n`` at ``624(n+1) + 560 + 9k`` at the latest. Frame ``n+2`` writes the
+same word at ``624(n+2) + 64 + 8k`` at the earliest, because each ``v[k]``
+takes eight dl reads. The read therefore comes first by
+``128 - k`` cycles or more for every ``k``, so two halves hold the three
+frames that are live at once. This replaces the plan's word pool and its
+address maps, and the bench asserts that no word is overwritten before the
+lanes read it.
+
+fft_a's read port serves the butterfly (384 reads a frame) and the lanes
+(128). Lane reads come first, because the lanes can't wait. Its write port
+serves the windowing (128) and the butterfly (384); window writes come
+first. The butterfly's reads and writes stall independently, with a small
+result queue between them, so the transform of frame n stretches while
+the lanes still read frame n-1 and the windowing of frame n+1 writes.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Macro
+     - Port 0 (read/write)
+     - Port 1 (read)
+     - Accesses per frame
+   * - dl_rx, dl_ref
+     - 512x32
+     - 48 writes, 512 reads
+     - tied off
+     - 560
+   * - coef
+     - 256x32
+     - analysis reads, register writes
+     - synthesis reads
+     - up to 512 and 512
+   * - fft_a
+     - 256x32
+     - writes
+     - reads
+     - 512 and 512
+   * - hist (per lane)
+     - 512x32
+     - 512 reads, 64 writes
+     - tied off
+     - 577
+   * - taps (per lane)
+     - 512x32
+     - 512 writes
+     - 512 reads
+     - 512 and 512
+   * - ovl
+     - 512x32
+     - 512 writes
+     - 464 overlap reads, 48 output reads
+     - 512 and 512
+   * - fft_s
+     - 256x32
+     - 64 e writes, 192 butterfly writes
+     - 192 butterfly reads, 64 window reads
+     - 256 and 256
+
+hist and taps are addressed ``8k + slot``. fft_s is split into halves by
+frame parity like fft_a, and the inverse transform works in place on
+natural order; e for position ``k`` is written at ``r(k)`` (subband order).
+ovl is a circular buffer of 512 running sums: ``out[p]`` lives in word
+``p mod 512``. For ``i < 464`` the overlap-add reads, adds and writes; for
+``i >= 464`` it writes ``o[i]`` over a word whose output has already left.
+
+The macros are sky130_sram_2kbyte_1rw1r_32x512_8 and
+sky130_sram_1kbyte_1rw1r_32x256_8. Their read data leaves after the
+falling edge, so every read is captured by a flop inside the memory
+wrapper, next to the pins, with no logic ahead of it. An address set up
+before edge E is captured at E, and its data is in the capture flop after
+edge E+1. Address, control and write data come straight from flops. Their
+Liberty is typical only, so sign-off applies a 10% derate and every SRAM
+timing figure is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+- clk enters on the west edge and aclk on the north edge. aclk is clk
+  divided by two outside the block; at the pins its rising edge follows
+  the matching clk edge by 0 to 0.6 ns at every corner. Paths between the
+  clocks are timed, and both ends of each are registered.
+- rst_n resets the clk domain and aresetn the aclk domain. Each passes an
+  ec_reset_sync of two stages that synchronizes both its assertion and its
+  release, so every flop leaves or enters reset just after a clock edge
+  and the reset arcs are timed as recovery and removal. In scan mode the
+  synchronizers are bypassed.
+- Every setting (enable, mu, delta) and every status count lives once, in
+  the clk domain, reset only by rst_n. The AXI slave in the aclk domain
+  reaches them through a request and acknowledge handshake, and the clk
+  domain takes the request and its address and data on the same edge.
+  A reset of one domain therefore never leaves two copies that disagree.
+- Coefficient writes are judged in the clk domain and accepted only while
+  the canceller is disabled. Any other coefficient write is answered with
+  SLVERR and never stalled.
+- Mode ``func``: clk and aclk at their periods, scan_en and scan_mode at 0.
+  Mode ``shift``: both clocks at 40 ns, scan_en and scan_mode at 1, ten
+  chains.
+- Every lane and engine has its own clock gate, a
+  sky130_fd_sc_hd__sdlclkp behind ec_clock_gate, whose test enable is
+  scan_en.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+     - Memories
+   * - u_frame
+     - ec_frame_ctrl
+     - sample grid, slot capture of both streams, slip counts, frame
+       counter, engine starts, clearing pass
+     - none
+   * - u_analysis
+     - ec_analysis
+     - windowing of both streams, FFT of both streams on one radix-4
+       butterfly, fft_a reads for the lanes
+     - dl_rx, dl_ref, coef, fft_a
+   * - gen_lane[k].u_lane
+     - ec_lane
+     - update MAC, filter MAC and power sum over 8 taps, history hand-off
+     - hist, taps
+   * - u_norm
+     - ec_norm
+     - error, step, g store and broadcast
+     - none
+   * - u_synthesis
+     - ec_synthesis
+     - inverse FFT on its own radix-4 butterfly, windowing, overlap-add,
+       output pacing
+     - fft_s, ovl
+   * - u_regs
+     - ec_regs
+     - AXI4-Lite slave (aclk) and the settings and status (clk)
+     - none
+
+SRAMs, clock gates and reset synchronizers are instantiated only through
+ec_sram_512x32, ec_sram_256x32, ec_clock_gate and ec_reset_sync. Inside the
+SRAM wrappers the macro instance is ``u_macro``; the wrapper instances are
+u_dl_rx, u_dl_ref, u_coef, u_fft_a (in u_analysis), u_hist and u_taps (in
+each lane), and u_fft_s and u_ovl (in u_synthesis).
+
+Unit timing
+-----------
+
+The units keep to the following cycle contract, so that each can be built
+and tested on its own. ``LS`` is the first cycle of a lane pass, ``k`` the
+position (0 to 63) and ``NL`` the lane count. A "pulse" is high for one
+cycle; data beside a valid pulse is registered and stays unchanged until
+the next pulse of that valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Cycle
+   * - ``clearing``, ``clear_addr[8:0]``
+     - u_frame, all
+     - clear_addr counts 0 to 511, one word per cycle, while clearing is high
+   * - ``run``
+     - u_frame, all
+     - high from the grid's slot 0 until disable or rst_n
+   * - ``smp_we``, ``smp_rx``, ``smp_ref``, ``smp_q``
+     - u_frame, u_analysis
+     - 624n + 13q + 13: the sample of slot q of frame n (zero if missing)
+   * - ``win_start``, ``frame_par``
+     - u_frame, u_analysis
+     - 624n + 64, every frame from 0 on; frame_par = n mod 2
+   * - ``lane_pre``
+     - u_frame, u_norm
+     - LS - 8
+   * - ``lane_start``, ``frame_par``, ``frame_rot[2:0]``
+     - u_frame, lanes, u_analysis
+     - LS = 624(n+1) + 560 for frame n >= 0; frame_rot = n mod 8
+   * - ``xref``, ``xref_valid``
+     - u_analysis, lane 0
+     - LS + 9k + 10: X_ref of position k
+   * - ``dsub``, ``dsub_valid``
+     - u_analysis, u_norm
+     - LS + 9k + 10: X_rx of position k
+   * - ``hand``, ``hand_valid``
+     - lane j, lane j+1
+     - LS + 9k + 10: lane j's read of its last tap (x[n-8j-8])
+   * - ``g``, ``g_sh``, ``g_valid``
+     - u_norm, last lane, then west
+     - LS + 9k - 5 at the last lane, one cycle later per lane to the west
+   * - ``acc_y``, ``acc_p``, ``acc_valid``
+     - lane j, lane j+1 (u_norm after the last)
+     - LS + 9k + 14 + j at lane j's output; lane 0's input is zero
+   * - ``e``, ``e_pos``, ``e_valid``
+     - u_norm, u_synthesis
+     - LS + 9k + 14 + NL + 4
+   * - ``out_slot``
+     - u_frame, u_synthesis
+     - 2080 + 13p for p = 0, 1, 2 ...: tx_data carries out[p] in that cycle
+
+A lane takes g and g_sh on g_valid into a holding register and moves them
+to its working register in cycle LS + 9k. It issues the read of tap t (hist
+and taps) in cycle LS + 9k + t, and of its last tap at LS + 9k + 7, so the
+data stands in the wrapper's capture flop in LS + 9k + t + 2. The chain
+sums are 40 bits per component for y (signed) and 37 bits for P
+(unsigned), packed ``{y_r, y_i}`` and ``P``. g is packed
+``{g_r, g_i}`` with g_sh beside it (5 bits).
+
+MU and DELTA are taken by u_norm on lane_pre. Coefficient writes reach
+u_analysis as ``coef_we``, ``coef_addr[7:0]``, ``coef_wdata[31:0]`` and
+``coef_wmask[3:0]`` (one cycle, only while disabled); u_analysis writes
+them through coef port 0 in the same cycle's edge.
+
+Each engine (u_analysis, every lane, u_norm, u_synthesis) has its own
+ec_clock_gate, enabled while ``run`` or ``clearing`` is high, and takes
+``scan_en`` for its test enable. Its memories and registers run on the
+gated clock.
