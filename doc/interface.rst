@@ -1,0 +1,336 @@
+longyan-ec interface
+====================
+
+longyan-ec takes the received stream and the transmit reference on its west
+edge, returns the cancelled stream on its east edge and is set up through an
+AXI4-Lite register port on its north edge. This document gives everything
+that can be seen at the ports, to the cycle where it matters, so that the
+block can be verified and integrated from it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Function
+   * - clk
+     - in
+     - 1
+     - west
+     -
+     - main clock, 106.496 MHz
+   * - rx_data, rx_valid
+     - in
+     - 32, 1
+     - west
+     - clk
+     - received stream (I in 31:16, Q in 15:0)
+   * - ref_data, ref_valid
+     - in
+     - 32, 1
+     - west
+     - clk
+     - transmit reference stream
+   * - tx_data, tx_valid
+     - out
+     - 32, 1
+     - east
+     - clk
+     - cancelled stream
+   * - aclk
+     - in
+     - 1
+     - north
+     -
+     - register clock, clk / 2
+   * - s_axi_aw*, s_axi_w*, s_axi_b*, s_axi_ar*, s_axi_r*
+     - 
+     - 
+     - north
+     - aclk
+     - AXI4-Lite slave, 12-bit addresses, 32-bit data
+   * - rst_n
+     - in
+     - 1
+     - south
+     - async
+     - reset of the clk domain, active low
+   * - aresetn
+     - in
+     - 1
+     - south
+     - async
+     - reset of the aclk domain, active low
+   * - scan_en, scan_mode
+     - in
+     - 1, 1
+     - south
+     - clk, aclk
+     - scan shift enable and test mode, 0 in operation
+   * - scan_in, scan_out
+     - in, out
+     - 10, 10
+     - south
+     - clk, aclk
+     - ten scan chains
+
+All inputs are sampled on the rising edge of their clock and all outputs
+change just after it.
+
+Clocks and budgets
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - clk period
+     - 9.389 ns
+   * - aclk period
+     - 18.778 ns, rising edges on every second clk rising edge
+   * - aclk phase at the pins
+     - the rising edge follows the matching clk edge by 0 to 0.6 ns at
+       every corner
+   * - rx_* input delay
+     - 4.2 ns after clk
+   * - ref_* input delay
+     - 4.7 ns after clk
+   * - tx_* output delay
+     - 3.8 ns before clk
+   * - s_axi_* input and output delay
+     - 9.4 ns against aclk
+   * - scan ports in shift
+     - 25% of the 40 ns period
+
+The chip must derive aclk from clk so that the phase window above holds,
+because paths between the two clocks are timed as synchronous. Budgets count
+from the mean clock arrival at the block's registers.
+
+Stream protocol
+---------------
+
+Both input streams run at 8.192 Msps, one sample per 13 clk cycles, with a
+one-cycle valid. The block keeps a fixed grid of 13-cycle sample slots.
+
+- While the canceller is disabled, in reset or in its clearing pass, both
+  valids are ignored.
+- The first rx_valid after the clearing pass that follows an enable sets
+  the grid. Its cycle is phase 0 of slot 0, and it carries slot 0's
+  received sample. Slots then follow back to back and the grid is never
+  moved while the canceller stays enabled.
+- In every slot the first valid of each stream, at any phase (0 to 12), is
+  taken as that stream's sample for the slot. ref_valid uses the grid set
+  by rx_valid.
+- A further valid of the same stream in the same slot is dropped and
+  counted in RX_EXTRA or REF_EXTRA.
+- A slot without a valid of a stream takes a zero sample for it, counted
+  in RX_MISSING or REF_MISSING.
+- A valid away from phase 0 (off-slot) is taken like any other if it is the
+  first of its slot. It is not counted, and it moves nothing.
+- tx_valid is high for one cycle at cycle 2080 + 13p after phase 0 of slot
+  0, for p = 0, 1, 2 and on, and tx_data then carries output sample p.
+  tx_data is zero in every other cycle. The output keeps this cadence
+  whatever the inputs do, so a missing or extra input never costs an output
+  slot.
+- A received sample of slot q reaches the output mainly as output sample
+  q + 464, 8112 cycles after its rx_valid if that was at phase 0.
+
+Register map
+------------
+
+Addresses are byte addresses. Bits 1:0 of an address are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Contents
+   * - 0x000
+     - CTRL
+     - RW
+     - clk
+     - 0
+     - bit 0 ENABLE, bit 1 CLEAR (write 1 to start a clearing pass, reads 0)
+   * - 0x004
+     - MU
+     - RW
+     - clk
+     - 0x0000
+     - bits 15:0 step size, mu = MU / 65536
+   * - 0x008
+     - DELTA
+     - RW
+     - clk
+     - 0x00008000
+     - bits 31:0 regularization in units of 2^-30 of power
+   * - 0x00C
+     - STATUS
+     - RO
+     - clk
+     - 0
+     - bit 0 ENABLED, bit 1 CLEARING, bit 2 RUNNING (grid set)
+   * - 0x010
+     - RX_MISSING
+     - RO
+     - clk
+     - 0
+     - bits 15:0 slots without rx_valid
+   * - 0x014
+     - RX_EXTRA
+     - RO
+     - clk
+     - 0
+     - bits 15:0 dropped second rx_valid
+   * - 0x018
+     - REF_MISSING
+     - RO
+     - clk
+     - 0
+     - bits 15:0 slots without ref_valid
+   * - 0x01C
+     - REF_EXTRA
+     - RO
+     - clk
+     - 0
+     - bits 15:0 dropped second ref_valid
+   * - 0x020
+     - ID
+     - RO
+     - aclk
+     - 0x4C590100
+     - block identifier and version
+   * - 0x024
+     - SCRATCH
+     - RW
+     - aclk
+     - 0
+     - bits 31:0 free for software
+   * - 0x400 to 0x7FC
+     - COEF
+     - WO
+     - clk
+     - not reset
+     - prototype word a at 0x400 + 4a: c[2a] in bits 15:0, c[2a+1] in bits 31:16
+
+The four counts saturate at 0xFFFF and return to zero when a clearing pass
+starts. MU and DELTA are taken by the engines at the start of every frame's
+lane pass, so a write takes effect for whole frames. Byte strobes select the
+bytes that a write changes, for registers and coefficients alike. The
+coefficients must be loaded before the canceller is enabled; they are kept
+through a clearing pass and through aresetn.
+
+Enable, disable and clear
+-------------------------
+
+- Writing ENABLE = 1 while it is 0 starts a clearing pass of 512 clk cycles
+  (STATUS.CLEARING = 1). The grid is set by the first rx_valid after it.
+  Writing ENABLE = 1 while it is already 1 changes nothing.
+- Writing ENABLE = 0 stops every engine at once. tx_valid stays low from
+  then on, and the next enable starts afresh from a clearing pass, so no
+  output of the earlier run reappears.
+- A CTRL write with CLEAR = 1 starts a clearing pass if ENABLE is 0 and the
+  write leaves it 0. It is answered with SLVERR and changes nothing if the
+  canceller is enabled or the same write sets ENABLE. A clear during a
+  clearing pass restarts the pass from its first word.
+- A clearing pass also follows every release of rst_n.
+
+AXI4-Lite behaviour
+-------------------
+
+The slave takes one write and one read at a time. awready and wready are
+high while the slave is idle and has not yet taken that channel's transfer,
+so the address and data can come in either order. Once it holds both it
+performs the write and raises bvalid, which stays high until bready. arready
+is high while no read is in progress; rvalid and rdata stay until rready.
+An access to an aclk register is answered within two aclk cycles of being
+taken, and an access to a clk register within eight.
+
+When a write and a read are both ready to be performed in the same cycle,
+the write goes first, so a read of the same address returns the new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Response
+     - Effect
+   * - access to a mapped register, allowed
+     - OKAY
+     - as written
+   * - address not in the map
+     - SLVERR
+     - none; read data 0
+   * - write to a read-only register (STATUS, counts, ID)
+     - SLVERR
+     - none
+   * - read of COEF
+     - SLVERR
+     - none; read data 0 (the window is write-only)
+   * - COEF write while ENABLE = 1
+     - SLVERR
+     - none; never stalled
+   * - CTRL write with CLEAR = 1 while enabled or setting ENABLE
+     - SLVERR
+     - none
+   * - any access to a clk register while the clk domain is in reset
+     - SLVERR
+     - none; read data 0
+   * - ID or SCRATCH while the clk domain is in reset
+     - OKAY
+     - as written
+
+A coefficient write while a clearing pass runs is accepted, because the pass
+never touches the coefficients.
+
+Resets
+------
+
+Each reset is asserted asynchronously at its pin and passes a two-stage
+synchronizer that times both its assertion and its release, so the domain
+enters reset two edges of its clock after the pin falls and leaves it two
+edges after the pin rises. Both clocks must run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - rst_n
+     - 4 clk cycles
+     - the clk domain resets: CTRL, MU, DELTA and the counts take their
+       reset values, every engine stops, tx_valid is low and both input
+       streams are ignored. clk registers and COEF answer SLVERR. After
+       release a clearing pass runs and the canceller stays disabled until
+       ENABLE is written.
+   * - aresetn
+     - 2 aclk cycles
+     - the AXI slave resets: all its ready and valid outputs are low while
+       in reset, a transfer in progress is dropped without a response and
+       SCRATCH returns to 0. The clk domain is untouched: the canceller goes
+       on with its settings and its output keeps its cadence.
+
+The minimum lengths cover the synchronizer and one full edge of the other
+domain, which the register port needs to see the clk domain in reset and
+drop a request that it was waiting on. A request already taken by the clk
+domain when aresetn arrives completes there. After a reset ends, an access
+offered in the first cycle is held off by ready until the synchronizer has
+released the domain, then taken normally.
+
+Scan
+----
+
+In shift mode (scan_mode = 1, scan_en = 1, both clocks at 25 MHz) the ten
+chains run from scan_in[i] to scan_out[i]. The reset synchronizers are
+bypassed while scan_mode is 1. scan_out is low in operation.
