@@ -1,0 +1,162 @@
+longyan-ec design review
+========================
+
+The plan was reviewed before design work against the requirements alone,
+and a second reading of the plan later added three cases. Each finding
+below came with a concrete failing case. The table keeps
+the case, its severity, what we did and the test or run that shows the fix.
+Where that test or run has not been made yet, the entry says so.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - DR-1
+     - A frame's windowed sums are written from about 611 cycles before
+       its last sample and read by the lanes until about 1120 after it,
+       so three frames of 128 words are live in the 256 words of fft_a.
+     - serious
+     - The lanes read the frame in the FFT's output order (positions),
+       so frame n+2's window sums land on each word after frame n's lane
+       read of it. fft_a is split in two halves by frame parity, with no
+       address map. The plan's word pool is dropped (Specification,
+       fft_a use).
+     - assertion in ec_analysis in every bench run
+   * - DR-2
+     - A power recursion with random hist contents after power-up, or a
+       reset of P alone, leaves a permanent offset, and g diverges.
+     - serious
+     - P is summed afresh each frame over the filter samples along the
+       lane chain, the divisor has a floor, and a clearing pass zeroes
+       hist, taps, dl_rx, dl_ref, ovl and the g store.
+     - bench runs ``clear`` and ``reset_both`` (random start state)
+   * - DR-3
+     - The hand-off write of lane k lands inside the next subband's reads
+       on hist's only used port.
+     - minor
+     - The handed-in sample is written in the ninth cycle of the next
+       position and one extra cycle ends the pass (577 cycles).
+     - bit-exact compare in ``workload`` and ``converge``
+   * - DR-4
+     - Restarting the frame count on a missing rx_valid empties 21 output
+       slots and loses samples; ref_valid was never checked.
+     - serious
+     - The grid is fixed while enabled; a missing sample is zero, a second
+       is dropped, both are counted per stream, frames never restart.
+     - bench run ``slips``
+   * - DR-5
+     - With rst_n low and aresetn high a coefficient write is answered
+       OKAY and lost; aresetn alone lets settings fall into the clk
+       domain mid-pass.
+     - serious
+     - clk registers answer SLVERR while the clk domain is in reset; the
+       settings live only in the clk domain, reset only by rst_n.
+     - bench runs ``reset_clk``, ``reset_axi``, ``reset_both``
+   * - DR-6
+     - The kit update bans dlygate4sd1_1 and dlymetal6s2s_1, which have no
+       larger drive, and mux2i_1 and clkbuf_1 grow when swapped.
+     - serious
+     - A fixed swap map to same-footprint cells, then re-timing at both
+       corners; mux2i_1 and clkbuf_1 are counted in the frozen database.
+     - not yet run: the count on the routed database and the ECO
+   * - DR-7
+     - aclk's phase against clk at the pins had no budget; clk to aclk
+       paths fail hold at ff and aclk to clk paths lose 0.59 ns at ss.
+     - serious
+     - aclk follows clk by 0 to 0.6 ns at the pins; the SDC states it as
+       source latency and the interface specification requires it.
+     - SDC; timing at both corners not yet run on a routed database
+   * - DR-8
+     - A stalled coefficient write while enabled blocks the write that
+       would disable the canceller.
+     - minor
+     - Such a write is answered with SLVERR at once.
+     - bench run ``regs``
+   * - DR-9
+     - SRAM read data pins may carry 27.6 fF, so a capture flop in the band
+       overloads half of every read bus.
+     - serious
+     - Capture flops sit in the wrappers and are placed within about
+       150 um of their pins, in gaps that have met4 straps.
+     - floorplan check (capture-flop distance); electrical report not yet
+       run
+   * - DR-10
+     - The SRAM address and mask pins have a 40 ps transition limit that
+       no cell meets at ss.
+     - serious
+     - Strong drivers next to the pins; the pins are listed under
+       [[timing.macro_pin]] with that reason and a limit the SDC holds.
+     - slew at every address and mask pin not yet measured
+   * - DR-11
+     - Seven turned columns cannot reach 56% utilization.
+     - serious
+     - The outline follows from 56%; the analysis macros stand unturned in
+       a west block, and only the lanes and synthesis stand in turned
+       columns.
+     - utilization script and floorplan check
+   * - DR-12
+     - The north row overfilled the outline and ovl's buses faced the east
+       edge.
+     - serious
+     - Five turned columns east of the analysis block and a 40 um strip
+       east of the last one.
+     - floorplan check
+   * - DR-13
+     - Horizontal met5 straps cannot join the turned macros' met4 bars.
+     - serious
+     - A macro grid puts a met5 strap over each turned macro's bar.
+     - grid and IR checks not yet run
+   * - DR-14
+     - Port 1's address pins also lie on the port-0 edge.
+     - minor
+     - Pin sides are taken from the LEF; a used port 1 needs routes in
+       both gaps.
+     - floorplan check (pin sides)
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - DR-15
+     - After aresetn alone the register port's copy of enable is 0 while
+       the clk copy is 1, so a coefficient write is accepted while the
+       filter bank runs; after rst_n alone the reverse holds.
+     - serious
+     - There is only one copy of each setting, in the clk domain; the
+       register port reads and writes it through the handshake, and a
+       coefficient write is judged there.
+     - bench runs ``reset_axi`` and ``reset_clk``
+   * - DR-16
+     - aresetn falling just before a clk edge mid-handshake clears request
+       and data flops asynchronously, so the clk copy takes a mixed value;
+       rst_n clears SRAM address flops near an edge during a read.
+     - serious
+     - ec_reset_sync synchronizes assertion as well as release, so every
+       flop enters reset after a clock edge and the arcs are timed; the
+       clk domain takes a request and its data on the same edge.
+     - bench runs ``reset_axi`` and ``reset_both`` (a reset in each cycle
+       of a transfer); recovery and removal in timing
+   * - DR-17
+     - A clear command while running fights the lanes for port 0; a
+       disable, load and enable without a clear adds old partial sums to
+       the first new outputs.
+     - serious
+     - Clear is refused while enabled; disable stops every engine; every
+       enable runs the clearing pass before the grid is set.
+     - bench runs ``clear`` and ``regs``
