@@ -75,8 +75,8 @@ Analysis bank
 -------------
 
 Frame ``n`` consists of the samples of slots 0 to 47 of that frame, sample
-indices ``48n`` to ``48n + 47`` counted from the first slot after the grid
-is set. Its window is the last 512 samples of each stream, oldest first::
+indices ``48n`` to ``48n + 47`` counted from slot 0, the slot of the
+rx_valid that sets the grid. Its window is the last 512 samples of each stream, oldest first::
 
     b[i] = x[48n + 47 - 511 + i]          i = 0..511  (x of negative index is 0)
 
@@ -192,11 +192,63 @@ one half per stage), so ``u = IDFT(Y) * 64 / 8`` apart from rounding, with
     o[i]        = rnd(c[i] * u[i mod 64], 15)          i = 0..511, per component
     out[48n + i] = sat16(out[48n + i] + o[i])          running sum, from 0
 
+e of position ``k`` is subband ``r(k)`` and is written to fft_s word
+``r(k)``, so the inverse transform works on subband order and leaves
+``u[k]`` at position ``r(k)``, where the windowing reads it.
 ``out[48n]`` to ``out[48n + 47]`` are complete after frame ``n`` and leave
 on tx_data in that order, one per slot. The prototype is scaled so that
 the chain of analysis, transforms and synthesis has unit gain, and its
 energy over every hop of 48 is nearly constant. The reference model
 (``model/``) holds its design.
+
+Reference model
+---------------
+
+The reference model (``model/``) is bit-exact to the arithmetic above.
+``ec_model.run`` takes one packed word per slot for each stream (zero for a
+missing sample), MU, DELTA and the prototype, and returns ``out[p]``. It runs
+10,000 slots in about 0.2 s. ``python3 model/gen_cases.py`` writes the vectors
+in ``tests/cases`` and ``python3 model/test_model.py`` checks the model.
+
+We design the prototype by a Levenberg-Marquardt fit that starts from a
+Kaiser-windowed sinc (cutoff at half a band, beta 4). With the subbands
+passed unchanged, ``out[p]`` holds ``x[p - 464 + 64m]`` with weight
+``T(r, m)``, the sum of ``c[i] c[i + 64m]`` over ``i = r mod 48``. The fit
+drives ``T(r, 0)`` to 1 and ``T(r, m)`` to 0 for m != 0, against the stopband
+energy above 1/96 of the sample rate (weight 0.003). The taps are scaled for
+unit gain, raised by (32768/32767)^3 to make up for the 32767 twiddle of the
+six transform stages, and rounded to Q1.15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (model, ``model/prototype.py``)
+     - Value
+   * - Reconstruction SNR, white noise at -12 dBFS, MU = 0
+     - 62.1 dB
+   * - End-to-end gain
+     - 0.99996
+   * - Hop energy ripple
+     - 0.0003 dB
+   * - Autocorrelation at lags 64m, m != 0, worst
+     - -67.0 dB
+   * - Response that folds into the passband (above 1/48 - 1/128)
+     - -40.4 dB
+   * - Subband signal-to-alias energy
+     - 34.4 dB
+   * - Largest polyphase sum
+     - 1.358
+   * - Impulse of 16384 at rx index q
+     - 16380 at out[q + 464], others 7 LSB or less
+
+The largest polyphase sum is above 1, so the windowing's sat16 can clip an
+input whose peaks exceed about 0.74 of full scale. We accept this because
+unit gain puts an energy of 0.75 in each polyphase branch on average, and a
+sum held to 1.2 cost over 40 dB of reconstruction.
+
+With MU = 0xC000 and DELTA = 0x10000 the canceller reaches 18.7 dB after
+150 frames on the converge vectors and about 22 dB once settled. The limit
+set by their desired signal is 23.9 dB.
 
 Frame schedule and latency
 --------------------------
