@@ -1,0 +1,77 @@
+# SETTINGS
+
+DESIGN = longyan_ec
+LANES ?= 4
+BUILD ?= build
+SYNTH_DIR ?= $(BUILD)/synth
+VIEWS_DIR ?= $(BUILD)/views
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+RTL = $(sort $(wildcard rtl/*.sv))
+SDC = constraints/$(DESIGN).sdc
+UNITS = ec_frame_ctrl ec_analysis ec_lane ec_norm ec_synthesis ec_regs
+
+# KIT VIEWS
+
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LEFS = $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lef/$(master).lef)
+SRAM_KIT_LIBS = $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lib/$(master)_TT_1p8V_25C.lib)
+SRAM_LIBS = $(foreach master,$(SRAM_MASTERS),$(VIEWS_DIR)/$(master)_TT_1p8V_25C.lib)
+SRAM_PIN_SLEW = 0.15
+
+.PHONY: all synth eqcheck bench clean FORCE
+all: synth
+
+# CONTENT STAMPS
+
+# A stamp is rewritten only when the hash of its files and words changes, so
+# a stage reruns after an edit but not after a checkout or a touch.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# SRAM VIEWS
+
+$(VIEWS_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,scripts/relax_sram_liberty.tcl $(SRAM_KIT_LIBS),$(SRAM_PIN_SLEW))
+
+$(SRAM_LIBS) &: $(VIEWS_DIR)/inputs.sha256
+	$(foreach master,$(SRAM_MASTERS),tclsh scripts/relax_sram_liberty.tcl $(SRAM_KIT)/lib/$(master)_TT_1p8V_25C.lib $(VIEWS_DIR)/$(master)_TT_1p8V_25C.lib $(SRAM_PIN_SLEW) &&) true
+
+# SYNTHESIS AND EQUIVALENCE
+
+# The tool commands are in tools/; see tools/README.rst.
+include tools/tools.mk
+
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+eqcheck: $(EQ_DIR)/passed
+
+# LAYOUT
+
+# The layout's make include goes here.
+
+# TESTBENCH
+
+# The command that runs the testbench, set where the bench lands.
+BENCH_COMMAND ?=
+
+bench:
+	$(if $(strip $(BENCH_COMMAND)),$(BENCH_COMMAND),@echo "bench: BENCH_COMMAND is not set" >&2; exit 1)
+
+# CLEAN
+
+CLEAN_DIRS += $(SYNTH_DIR) $(VIEWS_DIR)
+
+clean:
+	rm -rf $(CLEAN_DIRS)
