@@ -1,4 +1,6 @@
 // Random operand sets through both butterflies, checked against exact arithmetic.
+`timescale 1ns / 1ps
+
 module butterfly_tb;
 
   localparam int SETS = 4000;
@@ -14,6 +16,12 @@ module butterfly_tb;
   logic [1:0]  out_q [2];
 
   always #5 clk = !clk;
+
+  // Inputs change 1 ns after the edge, clear of the gated clock's edge.
+  task automatic step();
+    @(posedge clk);
+    #1;
+  endtask
 
   ec_r4_butterfly #(.INVERSE(0)) u_forward (
     .clk(clk), .rst_n(rst_n), .in_valid(in_valid), .in_data(in_data), .in_mb(in_mb),
@@ -119,9 +127,9 @@ module butterfly_tb;
   initial begin
     int style;
     int mb;
-    repeat (3) @(posedge clk);
+    repeat (3) step();
     rst_n <= 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (2) step();
     for (int set = 0; set < SETS; set++) begin
       style = $urandom_range(0, 7);
       mb = $urandom_range(0, 15);
@@ -132,11 +140,11 @@ module butterfly_tb;
         in_valid <= 1'b1;
         in_data <= operands[q];
         in_mb <= q == 0 ? 4'(mb) : 4'($urandom);
-        @(posedge clk);
+        step();
         if (q < 3 && $urandom_range(0, 3) == 0) begin
           in_valid <= 1'b0;
           in_data <= $urandom;
-          repeat ($urandom_range(1, 3)) @(posedge clk);
+          repeat ($urandom_range(1, 3)) step();
         end
       end
       for (int q = 0; q < 4; q++) begin
@@ -147,10 +155,10 @@ module butterfly_tb;
       in_valid <= 1'b0;
       in_data <= $urandom;
       if ($urandom_range(0, 1) == 1) begin
-        repeat ($urandom_range(1, 6)) @(posedge clk);
+        repeat ($urandom_range(1, 6)) step();
       end
     end
-    repeat (20) @(posedge clk);
+    repeat (20) step();
     if (checked != 8 * SETS || expect_queue.size() != 0) begin
       $error("checked %0d results, %0d left over", checked, expect_queue.size());
       errors++;
@@ -168,7 +176,7 @@ module butterfly_tb;
   int          first_cycle;
   logic [31:0] want;
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     if (out_valid[0] != out_valid[1]) begin
       $error("forward and inverse valids differ");
       errors++;
