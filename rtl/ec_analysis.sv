@@ -26,14 +26,16 @@ module ec_analysis (
   output logic [31:0] syn_coef_rdata
 );
 
+  // Sixteen results cover the eleven cycles from a butterfly read to the
+  // write of its result, with the window writes' stalls on top.
   localparam int QUEUE_ADDRESS_BITS = 4;
   localparam int QUEUE_DEPTH = 1 << QUEUE_ADDRESS_BITS;
   localparam logic [8:0] FFT_ACCESSES = 9'd384;
 
   // CLOCK GATE
-  // The gate also opens for a coefficient write and for the cycle after the
-  // last write of a clearing pass, because both reach the macro one edge
-  // after their request, when run and clearing can be low.
+  // The gate also opens for coefficient writes, which come while the engine
+  // is stopped, and for one cycle after a clearing pass, because every write
+  // reaches the macro one edge after its request.
   logic gclk;
   logic clock_enable;
   logic coef_write;
@@ -525,7 +527,6 @@ module ec_analysis (
   logic [1:0]  operand_count;
   logic        butterfly_out_valid;
   logic [31:0] butterfly_out_data;
-  logic [1:0]  butterfly_out_q;
 
   assign butterfly_in_valid = operand_data_valid || (clearing && operand_count != 2'd0);
 
@@ -547,7 +548,7 @@ module ec_analysis (
     .in_mb     (operand_data_base),
     .out_valid (butterfly_out_valid),
     .out_data  (butterfly_out_data),
-    .out_q     (butterfly_out_q)
+    .out_q     ()
   );
 
   // RESULT QUEUE
@@ -637,21 +638,21 @@ module ec_analysis (
     end
   end
 
-  fft_before_lanes: assert property (
-    @(posedge gclk) disable iff (!rst_n || clearing)
-    lane_start |-> half_unread[!frame_cnt[0]] && !fft_active
-  ) else $error("lane pass of half %0d starts before its FFT has finished", !frame_cnt[0]);
-
-  lanes_before_window: assert property (
-    @(posedge gclk) disable iff (!rst_n || clearing)
-    window_write_rx && half_unread[window_half] |->
-      lane_active && lane_half == window_half
-      && (lane_position > window_write_k || (lane_position == window_write_k && lane_cycle >= 4'd7))
-  ) else $error("window write of position %0d overtakes the lane reads of half %0d", window_write_k, window_half);
-
-  queue_credit: assert property (
-    @(posedge gclk) disable iff (!rst_n || clearing)
-    results_pending <= 9'(QUEUE_DEPTH)
-  ) else $error("butterfly results exceed the queue");
+  always_ff @(posedge gclk) begin
+    if (rst_n && !clearing) begin
+      if (lane_start) begin
+        fft_before_lanes: assert (half_unread[!frame_cnt[0]] && !fft_active)
+          else $error("lane pass of half %0d starts before its FFT has finished", !frame_cnt[0]);
+      end
+      if (window_write_rx && half_unread[window_half]) begin
+        lanes_before_window: assert (lane_active && lane_half == window_half
+                                     && (lane_position > window_write_k
+                                         || (lane_position == window_write_k && lane_cycle >= 4'd7)))
+          else $error("window write of position %0d overtakes the lane reads of half %0d", window_write_k, window_half);
+      end
+      queue_credit: assert (results_pending <= 9'(QUEUE_DEPTH))
+        else $error("butterfly results exceed the queue");
+    end
+  end
 
 endmodule

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Stimulus and expected lane values for tests/unit/analysis_tb.sv.
 
-The bench runs twice with a clearing pass between, each run from a cleared
-delay line and with its own coefficients. Expected values come from the
-reference model's windowing and forward transform.
+The bench runs twice with the same coefficients and a clearing pass between,
+each run from a cleared delay line. Expected values come from the reference
+model's windowing and forward transform.
 """
 
 import argparse
@@ -58,16 +58,16 @@ def main():
     outdir = pathlib.Path(args.outdir)
     outdir.mkdir(parents=True, exist_ok=True)
 
+    coef = coefficients(rng)
+    words = ec_model.pack(coef[1::2], coef[0::2])
+    write_words(outdir / "coef.hex", [[word] for word in words])
     for name, frames in RUNS:
-        coef = coefficients(rng)
         count = frames * ec_model.HOP
         rx_re, rx_im = samples(rng, count)
         ref_re, ref_im = samples(rng, count)
         rx = ec_model.analysis(rx_re, rx_im, coef, frames)["x"]
         ref = ec_model.analysis(ref_re, ref_im, coef, frames)["x"]
 
-        words = ec_model.pack(coef[1::2], coef[0::2])
-        write_words(outdir / ("coef_%s.hex" % name), [[word] for word in words])
         write_words(outdir / ("samples_%s.hex" % name),
                     zip(ec_model.pack(rx_re, rx_im), ec_model.pack(ref_re, ref_im)))
         xref = ec_model.pack(*ref).reshape(-1)

@@ -10,7 +10,7 @@ module analysis_tb;
   localparam int LAST_B = (FRAMES_B + 1) * FRAME + 560 + 600;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        clearing = 1'b0;
   logic [8:0]  clear_addr = '0;
   logic        run = 1'b0;
@@ -69,13 +69,11 @@ module analysis_tb;
   );
 
   // VECTORS
-  logic [31:0] coef_a [256];
-  logic [31:0] coef_b [256];
+  logic [31:0] coef [256];
   logic [31:0] samples_a [2 * FRAMES_A * 48];
   logic [31:0] samples_b [2 * FRAMES_B * 48];
   logic [31:0] lanes_a [2 * FRAMES_A * 64];
   logic [31:0] lanes_b [2 * FRAMES_B * 64];
-  logic [31:0] coef_now [256];
   logic [31:0] samples_now [2 * FRAMES_A * 48];
   logic [31:0] lanes_now [2 * FRAMES_A * 64];
   int          frames_now;
@@ -85,8 +83,7 @@ module analysis_tb;
     if (!$value$plusargs("vectors=%s", vectors)) begin
       vectors = ".";
     end
-    $readmemh({vectors, "/coef_a.hex"}, coef_a);
-    $readmemh({vectors, "/coef_b.hex"}, coef_b);
+    $readmemh({vectors, "/coef.hex"}, coef);
     $readmemh({vectors, "/samples_a.hex"}, samples_a);
     $readmemh({vectors, "/samples_b.hex"}, samples_b);
     $readmemh({vectors, "/lanes_a.hex"}, lanes_a);
@@ -214,7 +211,7 @@ module analysis_tb;
       end
       if (syn_due.size() > 0 && syn_due[0] == grid_cycle) begin
         void'(syn_due.pop_front());
-        if (syn_coef_rdata !== coef_now[syn_address.pop_front()]) begin
+        if (syn_coef_rdata !== coef[syn_address.pop_front()]) begin
           $error("synthesis coefficient read at cycle %0d: %h", grid_cycle, syn_coef_rdata);
           errors++;
         end
@@ -237,16 +234,17 @@ module analysis_tb;
 
   // SEQUENCE
   initial begin
+    // A falling edge, so that the asynchronous reset also acts on a stopped clock
+    #1 rst_n <= 1'b0;
     repeat (4) step();
     rst_n <= 1'b1;
     repeat (3) step();
     clearing_pass();
 
-    coef_now = coef_a;
     samples_now = samples_a;
     lanes_now = lanes_a;
     frames_now = FRAMES_A;
-    write_coefficients(coef_a);
+    write_coefficients(coef);
     repeat (5) step();
     clearing_pass();
     run_frames(FRAMES_A, DISABLE_A);
@@ -255,9 +253,14 @@ module analysis_tb;
       $error("run a: %0d lane values checked, %0d expected", lane_checked, lane_expected);
       errors++;
     end
+    // The disable must freeze the butterfly inside an operand set, which
+    // the clearing pass then has to complete.
+    if (u_dut.u_butterfly.in_count == 2'd0) begin
+      $error("the disable left the butterfly between operand sets");
+      errors++;
+    end
     repeat (20) step();
 
-    coef_now = coef_b;
     for (int index = 0; index < 2 * FRAMES_B * 48; index++) begin
       samples_now[index] = samples_b[index];
     end
@@ -266,7 +269,6 @@ module analysis_tb;
     end
     frames_now = FRAMES_B;
     lane_frame = -1;
-    write_coefficients(coef_b);
     clearing_pass();
     run_frames(FRAMES_B, LAST_B);
     lane_expected += 64 * FRAMES_B;

@@ -7,7 +7,7 @@ module butterfly_tb;
   localparam int LATENCY = 5;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        in_valid = 1'b0;
   logic [31:0] in_data = '0;
   logic [3:0]  in_mb = '0;
@@ -125,6 +125,8 @@ module butterfly_tb;
   endfunction
 
   initial begin
+    // A falling edge, so that the asynchronous reset also acts on a stopped clock
+    #1 rst_n <= 1'b0;
     int style;
     int mb;
     repeat (3) step();
