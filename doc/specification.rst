@@ -300,10 +300,10 @@ fft_a is split into two halves by frame parity. In half ``h = n mod 2``,
 word ``128h + k`` holds the received stream's position ``k`` and word
 ``128h + 64 + k`` the reference stream's. The windowing writes ``v[k]``
 there, the FFT works in place, and the lanes read position ``k`` of frame
-``n`` at ``624(n+1) + 560 + 9k`` at the latest. Frame ``n+2`` writes the
+``n`` at ``624(n+1) + 560 + 9k + 7`` at the latest. Frame ``n+2`` writes the
 same word at ``624(n+2) + 64 + 8k`` at the earliest, because each ``v[k]``
 takes eight dl reads. The read therefore comes first by
-``128 - k`` cycles or more for every ``k``, so two halves hold the three
+``121 - k`` cycles or more for every ``k``, so two halves hold the three
 frames that are live at once. This replaces the plan's word pool and its
 address maps, and the bench asserts that no word is overwritten before the
 lanes read it.
@@ -473,15 +473,19 @@ the next pulse of that valid.
    * - ``smp_we``, ``smp_rx``, ``smp_ref``, ``smp_q``
      - u_frame, u_analysis
      - 624n + 13q + 13: the sample of slot q of frame n (zero if missing)
-   * - ``win_start``, ``frame_par``
+   * - ``win_start``
      - u_frame, u_analysis
-     - 624n + 64, every frame from 0 on; frame_par = n mod 2
+     - 624n + 64, every frame from 0 on
    * - ``lane_pre``
      - u_frame, u_norm
      - LS - 8
-   * - ``lane_start``, ``frame_par``, ``frame_rot[2:0]``
+   * - ``lane_start``
      - u_frame, lanes, u_analysis
-     - LS = 624(n+1) + 560 for frame n >= 0; frame_rot = n mod 8
+     - LS = 624(n+1) + 560 for frame n >= 0
+   * - ``frame_cnt[2:0]``
+     - u_frame, all
+     - the running frame's number mod 8: the windowed frame at win_start,
+       the processed frame plus one at lane_start
    * - ``xref``, ``xref_valid``
      - u_analysis, lane 0
      - LS + 9k + 10: X_ref of position k
@@ -514,10 +518,12 @@ sums are 40 bits per component for y (signed) and 37 bits for P
 
 MU and DELTA are taken by u_norm on lane_pre. Coefficient writes reach
 u_analysis as ``coef_we``, ``coef_addr[7:0]``, ``coef_wdata[31:0]`` and
-``coef_wmask[3:0]`` (one cycle, only while disabled); u_analysis writes
-them through coef port 0 in the same cycle's edge.
+``coef_wmask[3:0]`` (one cycle, only while disabled). u_analysis registers
+them once and writes them through coef port 0 on the next edge.
 
 Each engine (u_analysis, every lane, u_norm, u_synthesis) has its own
 ec_clock_gate, enabled while ``run`` or ``clearing`` is high, and takes
 ``scan_en`` for its test enable. Its memories and registers run on the
-gated clock.
+gated clock. u_analysis also opens its gate for a pending coefficient write
+and for the last clearing write, which reaches the macro one edge after
+``clearing`` falls.
