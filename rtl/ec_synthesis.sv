@@ -30,7 +30,8 @@ module ec_synthesis (
   );
 
   // CLEARING ADDRESS
-  // Counts with u_frame's clear_addr, which starts at 0 with clearing.
+  // Counts with u_frame's clear_addr, which starts at 0 with clearing. A pass
+  // that restarts still reaches every word, because the count wraps.
   logic [8:0] clear_address;
 
   always_ff @(posedge gclk or negedge rst_n) begin

@@ -219,6 +219,7 @@ module ec_synthesis_overlap (
   end
 
   // CHECKS
+  // The counts wrap, and their difference stays far below 2^15.
   logic [15:0] completed_count;
   logic [15:0] fetch_count;
   logic        word_ready;
@@ -239,7 +240,7 @@ module ec_synthesis_overlap (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) stage_fetch[9] |-> (fetch_count < completed_count))
+  assert property (@(posedge clk) disable iff (!rst_n) stage_fetch[9] |-> ($signed(completed_count - fetch_count) > 0))
     else $error("output word %0d read before the overlap-add completed it", fetch_count);
   assert property (@(posedge clk) disable iff (!rst_n) (out_slot && !clearing) |-> word_ready)
     else $error("out_slot without a fetched output word");

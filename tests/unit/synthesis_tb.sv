@@ -1,4 +1,4 @@
-// Self-checking unit testbench of ec_synthesis against synthesis_ref.py.
+// Unit testbench of ec_synthesis, checked against the reference model.
 module synthesis_tb;
 
   localparam int FRAME = 624;
