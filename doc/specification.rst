@@ -506,7 +506,8 @@ the next pulse of that valid.
      - LS + 9k + 14 + NL + 4
    * - ``out_slot``
      - u_frame, u_synthesis
-     - 2080 + 13p for p = 0, 1, 2 ...: tx_data carries out[p] in that cycle
+     - 2079 + 13p for p = 0, 1, 2 ...: the registered tx_data carries
+       out[p] in the next cycle
 
 A lane takes g and g_sh on g_valid into a holding register and moves them
 to its working register in cycle LS + 9k. It issues the read of tap t (hist
