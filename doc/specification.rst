@@ -50,7 +50,7 @@ Rates and sizes
      - 8 x ``LANES``
      - each lane holds 8 taps of every subband
    * - Lane pass
-     - 64 x 9 + 1 = 577 cycles
+     - 64 x 9 cycles of reads, 585 with the last history write
      - 8 tap cycles and one history write per subband
 
 Number formats
@@ -156,12 +156,16 @@ eight words. At tap ``t`` the lane reads ``x[n-1-t]`` and ``w[t]``, forms
 the new tap, writes it back and pairs it with ``x[n-t]``, which is the
 previous read of the same lane. For the lane's first tap that sample is the
 last read of the lane to the west (or the new sample ``X_ref[s]`` for lane
-0); it arrives in the eighth cycle, so the product is formed in the ninth.
+0); it arrives ten cycles into the position, so that product is formed on
+the update multiplier in its free ninth cycle of the next slot.
 Sums are exact, so the order of products does not change the result. After
 its last read each lane writes the sample handed in from the west over its
 oldest slot; lane 0 writes ``X_ref[s]``. That write takes the ninth cycle
-of the next position, and one extra cycle at the end of the pass writes
-the last one.
+of the next position, and the last one follows the pass at LS + 584, so a
+pass holds hist from LS to LS + 584, well clear of the next pass at
+LS + 624. The first read of a pass is issued ahead, in the first cycle after
+the previous pass or clearing pass, and held in the capture flop, because
+lane_start itself comes too late to set up an address for cycle LS.
 
 The partial products ``y`` and powers ``P`` of the lanes add along a chain
 from lane 0 to the last lane, with one register stage per lane. ``u_norm``
@@ -274,7 +278,7 @@ depend on the data or on missing samples; only the grid's start does.
      - 384 butterfly reads and writes, after lane reads and window writes
    * - Lane pass
      - 624(n+1) + 560 + 9k for position k
-     - 577 cycles
+     - 585 cycles with the last history write
    * - e[k] into synthesis
      - by 624(n+1) + 560 + 9k + 30
      - last one by 624n + 1787, within two frames of the frame's end
