@@ -1,0 +1,53 @@
+export DESIGN_NAME = longyan_ec
+export DESIGN_NICKNAME = longyan_ec
+export PLATFORM = sky130hd
+
+export HOOK_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(HOOK_DIR)/..)
+
+# INPUTS
+# flow.mk copies the synthesized netlist and this SDC into the results
+# folder, so the stock synthesis step never runs.
+export SDC_FILE = $(PROJECT_DIR)/constraints/longyan_ec.sdc
+
+# VIEWS
+# Run-time copies of the SRAM views, made by flow.mk: the LEF with antenna
+# gate area on the inputs, the Liberty with the address and mask pins held
+# to 0.15 ns instead of the 0.04 ns that no cell meets.
+SRAM_VIEWS ?= $(WORK_HOME)/views
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(SRAM_KIT)/gds/$(m).gds)
+SRAM_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/$(m)_TT_1p8V_25C.lib)
+SRAM_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/fast/$(m)_TT_1p8V_25C.lib)
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_FAST_LIBS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# FLOORPLAN
+# Derived from the synthesized cell area at 56% starting utilization; the
+# outline is 3:2 and no narrower than the SRAM columns allow.
+export DIE_AREA = 0 0 3106.84 2069.92
+export CORE_AREA = 5.52 5.44 3101.32 2064.48
+export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/floorplan.tcl
+export TAPCELL_TCL = $(HOOK_DIR)/tapcell.tcl
+export PDN_TCL = $(HOOK_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(HOOK_DIR)/scan_swap.tcl
+export FASTROUTE_TCL = $(HOOK_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)/sram_neighbours.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(HOOK_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/release.tcl
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
