@@ -1,0 +1,321 @@
+source $::env(HOOK_DIR)/floorplan_targets.tcl
+
+# SCAN STITCHING
+# After the first global placement every scan flop has a location. The flops
+# of the main clock are ordered along a serpentine across the die and cut
+# into equal chains. The flops of each other clock (aclk) form a block that
+# goes into the middle of the chain nearest to them, behind a lockup latch at
+# each end, so that every chain starts and ends on the main clock. No chain
+# ends on a flop loaded straight from an input port, such as a reset
+# synchronizer's first stage.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count $::scan_chain_count
+set lockup_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
+
+proc scan_flops {block} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc clock_pin {inst} {
+  foreach name {CLK CLK_N} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no clock pin"
+}
+
+# CLOCK DOMAINS
+# The port that a flop's clock comes from, through buffers, inverters and
+# clock gates, and the edge: clk, aclk, clk/inverted and so on.
+proc clock_source {inst} {
+  set net [[clock_pin $inst] getNet]
+  set inverted [string equal [[[clock_pin $inst] getMTerm] getName] CLK_N]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return "none"
+    }
+    foreach bterm [$net getBTerms] {
+      return [expr {$inverted ? "[$bterm getName]/inverted" : [$bterm getName]}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return "undriven"
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[$cell findITerm GCLK] ne "NULL"} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {__(clk)?(buf|inv|dlygate|dlymetal)} $master -> clock kind]} {
+      if {$kind eq "inv"} {
+        set inverted [expr {!$inverted}]
+      }
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return "logic:[$cell getName]"
+    }
+  }
+  return "deep"
+}
+
+# A flop whose D comes from an input port, through buffers at most.
+proc loaded_from_port {inst} {
+  set iterm [$inst findITerm D]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match *__buf_* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# SERPENTINE ORDER
+# Bands of 100 um, west to east in even bands and back in odd ones.
+proc serpentine {flops} {
+  set band [expr {100 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+proc centroid {flops} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+}
+
+# GROUP BY CLOCK
+set domains [dict create]
+foreach inst [scan_flops $block] {
+  dict lappend domains [clock_source $inst] $inst
+}
+set main ""
+dict for {source flops} $domains {
+  puts "Scan: [llength $flops] flops on $source"
+  if {$main eq "" || [llength $flops] > [llength [dict get $domains $main]]} {
+    set main $source
+  }
+}
+dict for {source flops} $domains {
+  if {![regexp {^[A-Za-z_][A-Za-z0-9_]*(/inverted)?$} $source]} {
+    error "scan flops on $source have no clock port: [[lindex $flops 0] getName]"
+  }
+}
+
+# CHAIN LENGTHS
+set order [serpentine [dict get $domains $main]]
+set total 0
+dict for {source flops} $domains {
+  incr total [llength $flops]
+}
+set length [expr {int(ceil(double($total) / $chain_count))}]
+
+# Each other clock's block goes to the chain whose stretch of the
+# serpentine passes nearest to the block's centre.
+set blocks [dict create]
+dict for {source flops} $domains {
+  if {$source eq $main} {
+    continue
+  }
+  lassign [centroid $flops] cx cy
+  set nearest 0
+  set best ""
+  set position 0
+  foreach inst $order {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $position
+    }
+    incr position
+  }
+  dict lappend blocks [expr {min($chain_count - 1, $nearest / $length)}] $source
+}
+
+set sizes {}
+set remaining $total
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set size [expr {int(ceil(double($remaining) / ($chain_count - $chain)))}]
+  lappend sizes $size
+  incr remaining -$size
+}
+
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set inserted {}
+  if {[dict exists $blocks $chain]} {
+    foreach source [dict get $blocks $chain] {
+      lappend inserted [list $source [serpentine [dict get $domains $source]]]
+    }
+  }
+  set own [lindex $sizes $chain]
+  foreach entry $inserted {
+    incr own -[llength [lindex $entry 1]]
+  }
+  if {$own < 2} {
+    error "chain $chain is too short for the flops of [join [dict get $blocks $chain] {, }]"
+  }
+  set main_part [lrange $order $start [expr {$start + $own - 1}]]
+  incr start $own
+
+  # Main-clock flops on both sides of the inserted blocks.
+  set half [expr {$own / 2}]
+  set members [list [list $main [lrange $main_part 0 [expr {$half - 1}]]]]
+  lappend members {*}$inserted
+  lappend members [list $main [lrange $main_part $half end]]
+
+  # Keep a first stage off the chain's end.
+  set tail [lindex $members end 1]
+  if {[loaded_from_port [lindex $tail end]]} {
+    for {set index [expr {[llength $tail] - 2}]} {$index >= 0} {incr index -1} {
+      if {![loaded_from_port [lindex $tail $index]]} {
+        set last [lindex $tail end]
+        lset tail end [lindex $tail $index]
+        lset tail $index $last
+        break
+      }
+    }
+    lset members end 1 $tail
+  }
+  lappend chains $members
+}
+
+# STITCH
+proc new_net {block name} {
+  set net [odb::dbNet_create $block $name]
+  if {$net eq "NULL"} {
+    error "net $name exists"
+  }
+  return $net
+}
+
+proc q_net {block inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [new_net $block "[$inst getName]_scan_q"]
+    $q connect $net
+  }
+  return $net
+}
+
+# Drivers left with nothing to drive once scan_out leaves its tie.
+proc remove_dangling {block net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  if {$driver eq ""} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    set other [$iterm getNet]
+    if {$other eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      return
+    }
+    lappend inputs $other
+  }
+  odb::dbInst_destroy $driver
+  foreach other $inputs {
+    remove_dangling $block $other
+  }
+}
+
+set lockups 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous ""
+  set previous_net $scan_in
+  set flops 0
+  foreach part [lindex $chains $chain] {
+    lassign $part source members
+    if {[llength $members] == 0} {
+      continue
+    }
+    if {$previous ne "" && $source ne [lindex $previous 0]} {
+      set launch [lindex $previous 1]
+      set name "scan_lockup_${chain}_$lockups"
+      set latch [odb::dbInst_create $block $lockup_master $name]
+      lassign [$launch getLocation] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm GATE_N] connect [[clock_pin $launch] getNet]
+      set previous_net [new_net $block "${name}_q"]
+      [$latch findITerm Q] connect $previous_net
+      $latch setDoNotTouch 1
+      incr lockups
+    }
+    foreach inst $members {
+      [$inst findITerm SCD] connect $previous_net
+      set previous_net [q_net $block $inst]
+      set previous [list $source $inst]
+      incr flops
+    }
+  }
+
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$scan_out getNet]
+  $scan_out connect $previous_net
+  if {$tied ne "NULL"} {
+    remove_dangling $block $tied
+  }
+  puts "Scan: chain $chain has $flops flops"
+}
+global_connect
+puts "Scan: $chain_count chains, $total flops, $lockups lockup latches"

@@ -1,0 +1,89 @@
+# SRAM NEIGHBOUR CELLS
+# Found by connectivity, so that names given by synthesis don't matter.
+
+proc net_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_flop_data {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isSequential] && ![$iterm isClocked] && [[$iterm getMTerm] getName] in {D DE}}]
+}
+
+proc single_output {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs $iterm
+    }
+  }
+  return [expr {[llength $outputs] == 1 ? [lindex $outputs 0] : ""}]
+}
+
+# The flop that captures an SRAM data output, with the one cell ahead of it
+# where synthesis built the load enable as a mux.
+proc capture_cells {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set sinks [net_sinks $net]
+  foreach sink $sinks {
+    if {[is_flop_data $sink]} {
+      return [list [$sink getInst]]
+    }
+  }
+  foreach sink $sinks {
+    set cell [$sink getInst]
+    if {[[$cell getMaster] isSequential] || [is_sram $cell]} {
+      continue
+    }
+    set output [single_output $cell]
+    if {$output eq ""} {
+      continue
+    }
+    foreach next [net_sinks [$output getNet]] {
+      if {[is_flop_data $next]} {
+        return [list $cell [$next getInst]]
+      }
+    }
+  }
+  return {}
+}
+
+# The cell driving an SRAM input, when it drives nothing else.
+proc pin_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return {}
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[string match *conb* [[$inst getMaster] getName]]} {
+    return {}
+  }
+  foreach sink [net_sinks $net] {
+    if {[$sink getInst] ne [$iterm getInst]} {
+      return {}
+    }
+  }
+  return [list $inst]
+}
