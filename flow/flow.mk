@@ -19,7 +19,7 @@ WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(if $(OPENROAD_EXE),$(OPENROAD_EXE),ope
 
 FLOORPLAN_INPUTS := $(LAYOUT_CONFIG) $(LAYOUT_SDC) \
   $(addprefix $(CURDIR)/flow/,floorplan_targets.tcl sram_query.tcl floorplan.tcl tapcell.tcl pdn.tcl scan_swap.tcl fastroute.tcl)
-PLACE_INPUTS := $(addprefix $(CURDIR)/flow/,sram_cells.tcl sram_neighbours.tcl scan_stitch.tcl pins.tcl release.tcl)
+PLACE_INPUTS := $(addprefix $(CURDIR)/flow/,sram_cells.tcl scan_query.tcl sram_neighbours.tcl scan_stitch.tcl pins.tcl release.tcl)
 
 .PHONY: floorplan place picture check-floorplan util
 
@@ -82,16 +82,19 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_RESULTS)/3_place.odb $(CURDIR)/flow/picture.t
 picture: $(LAYOUT_DIR)/placed.png
 
 # CHECKS
-LAYOUT_CHECK_DEF ?= $(LAYOUT_RESULTS)/3_place.def
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
   $(foreach m,$(SRAM_MASTERS),$(LAYOUT_VIEWS)/$(m).lef)
 CHECK_ENV = LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_CONFIG=$(LAYOUT_CONFIG) HOOK_DIR=$(CURDIR)/flow
+FLOORPLAN_DEF ?= $(LAYOUT_RESULTS)/2_floorplan.def
+PLACED_DEF ?= $(LAYOUT_RESULTS)/3_place.def
 
 util: $(SRAM_VIEWS)
 	$(CHECK_ENV) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
 	  $(CHECK_EXE) -no_init -exit $(CURDIR)/scripts/start_util.tcl
 
 check-floorplan: $(SRAM_VIEWS)
-	$(CHECK_ENV) LAYOUT_DEF=$(LAYOUT_CHECK_DEF) \
+	$(CHECK_ENV) LAYOUT_DEF=$(FLOORPLAN_DEF) \
+	  $(CHECK_EXE) -no_init -exit $(CURDIR)/scripts/start_util.tcl
+	$(CHECK_ENV) LAYOUT_DEF=$(PLACED_DEF) \
 	  $(CHECK_EXE) -no_init -exit $(CURDIR)/scripts/check_floorplan.tcl

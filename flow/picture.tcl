@@ -3,6 +3,10 @@ foreach lef $::env(LAYOUT_LEFS) {
 }
 read_def $::env(LAYOUT_DEF)
 
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 1600 $::env(LAYOUT_PNG)
+# Supply straps and signal nets would hide the cells at this scale.
+save_image -width 1600 \
+  -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} \
+  -display_option {{Nets/Signal} false} \
+  -display_option {{Nets/Clock} false} \
+  $::env(LAYOUT_PNG)

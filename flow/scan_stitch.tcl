@@ -1,4 +1,5 @@
 source $::env(HOOK_DIR)/floorplan_targets.tcl
+source $::env(HOOK_DIR)/scan_query.tcl
 
 # SCAN STITCHING
 # After the first global placement every scan flop has a location. The flops
@@ -13,89 +14,6 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count $::scan_chain_count
 set lockup_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
-
-proc scan_flops {block} {
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
-      lappend flops $inst
-    }
-  }
-  return $flops
-}
-
-proc clock_pin {inst} {
-  foreach name {CLK CLK_N} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL"} {
-      return $iterm
-    }
-  }
-  error "[$inst getName] has no clock pin"
-}
-
-# CLOCK DOMAINS
-# The port that a flop's clock comes from, through buffers, inverters and
-# clock gates, and the edge: clk, aclk, clk/inverted and so on.
-proc clock_source {inst} {
-  set net [[clock_pin $inst] getNet]
-  set inverted [string equal [[[clock_pin $inst] getMTerm] getName] CLK_N]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {$net eq "NULL"} {
-      return "none"
-    }
-    foreach bterm [$net getBTerms] {
-      return [expr {$inverted ? "[$bterm getName]/inverted" : [$bterm getName]}]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return "undriven"
-    }
-    set cell [$driver getInst]
-    set master [[$cell getMaster] getName]
-    if {[$cell findITerm GCLK] ne "NULL"} {
-      set net [[$cell findITerm CLK] getNet]
-    } elseif {[regexp {__(clk)?(buf|inv|dlygate|dlymetal)} $master -> clock kind]} {
-      if {$kind eq "inv"} {
-        set inverted [expr {!$inverted}]
-      }
-      set net [[$cell findITerm A] getNet]
-    } else {
-      return "logic:[$cell getName]"
-    }
-  }
-  return "deep"
-}
-
-# A flop whose D comes from an input port, through buffers at most.
-proc loaded_from_port {inst} {
-  set iterm [$inst findITerm D]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    return 0
-  }
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq "" || ![string match *__buf_* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
 
 # SERPENTINE ORDER
 # Bands of 100 um, west to east in even bands and back in odd ones.

@@ -65,25 +65,3 @@ proc capture_cells {iterm} {
   }
   return {}
 }
-
-# The cell driving an SRAM input, when it drives nothing else.
-proc pin_driver {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    return {}
-  }
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    return {}
-  }
-  set inst [$driver getInst]
-  if {[string match *conb* [[$inst getMaster] getName]]} {
-    return {}
-  }
-  foreach sink [net_sinks $net] {
-    if {[$sink getInst] ne [$iterm getInst]} {
-      return {}
-    }
-  }
-  return [list $inst]
-}

@@ -6,11 +6,13 @@ source $::env(HOOK_DIR)/sram_cells.tcl
 # The SRAM read data may carry only 27.6 fF and leaves after the falling
 # edge, so each capture flop (with the enable mux ahead of it, if synthesis
 # made one) is put in the rows right outside its data pin. The address and
-# mask pins want a slew that only a driver close by gives, so a flop or
-# buffer that drives nothing but this SRAM's pins is put beside them too.
-# All of them stay fixed through global placement, which would otherwise
-# pull them towards the logic in the band, and are released for legalization
-# after it (release.tcl).
+# mask pins want a slew that only a driver close by gives, so each net into
+# them gets a strong buffer of its own for this SRAM, beside the pins. The
+# buffer and its short net to the pins are kept from repair, which would
+# otherwise remove the buffer or add others out in the band. All of these
+# cells stay fixed through global placement, which would otherwise pull
+# them towards the logic, and are released for legalization after it
+# (release.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::sram_halo [expr {round($::macro_halo * $dbu)}]
@@ -100,45 +102,96 @@ proc outside_pin {sram iterm} {
   return [list $x $y]
 }
 
+# PIN BUFFERS
+proc split_net {sram iterms} {
+  set block [ord::get_db_block]
+  set net [[lindex $iterms 0] getNet]
+  set first [lindex $iterms 0]
+  set name "sram_drive_[regsub -all {[^A-Za-z0-9]+} "[$sram getName]_[[$first getMTerm] getName]" _]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::pin_buffer] $name]
+  set branch [odb::dbNet_create $block $name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setDoNotTouch 1
+  $branch setDoNotTouch 1
+  return $buffer
+}
+
 # PLACE
+set ::pin_buffer sky130_fd_sc_hd__buf_8
+set ::cluster_span [expr {round(40.0 * $dbu)}]
 set capture_reach [expr {round(($::capture_distance - $::macro_halo - 10.0) * $dbu)}]
 set driver_reach [expr {round(($::driver_distance - $::macro_halo - 10.0) * $dbu)}]
-set placed 0
-set shared 0
+set captures 0
+set buffers 0
 set missed {}
 dict for {role sram} [find_srams $block] {
+  set groups [dict create]
   foreach iterm [$sram getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {[regexp {^dout[01]} $pin]} {
-      set cells [capture_cells $iterm]
-      set reach $capture_reach
-    } elseif {[regexp {^(addr[01]|wmask0)} $pin]} {
-      set cells [pin_driver $iterm]
-      set reach $driver_reach
-      if {$cells eq ""} {
-        if {[$iterm getNet] ne "NULL"} {
-          incr shared
-        }
-        continue
-      }
-    } else {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
       continue
     }
-    lassign [outside_pin $sram $iterm] x y
-    foreach cell $cells {
-      if {[$cell isPlaced]} {
-        continue
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^dout[01]} $pin]} {
+      lassign [outside_pin $sram $iterm] x y
+      foreach cell [capture_cells $iterm] {
+        if {[$cell isPlaced]} {
+          continue
+        }
+        if {[place_near $cell $x $y $capture_reach]} {
+          incr captures
+        } else {
+          lappend missed "[$cell getName] ($role $pin)"
+        }
       }
-      if {[place_near $cell $x $y $reach]} {
-        incr placed
+    } elseif {[regexp {^(addr[01]|wmask0)} $pin]} {
+      set driver [net_driver $net]
+      if {$driver ne "" && ![string match *conb* [[[$driver getInst] getMaster] getName]]} {
+        dict lappend groups "[$net getName] [pin_side $sram $pin]" $iterm
+      }
+    }
+  }
+  # One buffer for each run of pins of a net along one face, so that no
+  # pin is farther than the cluster span from its buffer.
+  dict for {key iterms} $groups {
+    set along [expr {[lindex $key 1] in {N S} ? 0 : 1}]
+    set keyed {}
+    foreach iterm $iterms {
+      lappend keyed [list [lindex [pin_center $iterm] $along] $iterm]
+    }
+    set clusters {}
+    set cluster {}
+    foreach entry [lsort -integer -index 0 $keyed] {
+      lassign $entry position iterm
+      if {[llength $cluster] > 0 && $position - $cluster_start > $::cluster_span} {
+        lappend clusters $cluster
+        set cluster {}
+      }
+      if {[llength $cluster] == 0} {
+        set cluster_start $position
+      }
+      lappend cluster $iterm
+    }
+    lappend clusters $cluster
+    foreach cluster $clusters {
+      set buffer [split_net $sram $cluster]
+      lassign [outside_pin $sram [lindex $cluster [expr {[llength $cluster] / 2}]]] x y
+      if {[place_near $buffer $x $y $driver_reach]} {
+        incr buffers
       } else {
-        lappend missed "[$cell getName] ($role $pin)"
+        lappend missed "[$buffer getName] ($role)"
       }
     }
   }
 }
+global_connect
 
-puts "SRAM neighbours: $placed cells placed beside their pins, $shared address or mask pins with a shared driver left to the placer"
+puts "SRAM neighbours: $captures capture cells and $buffers pin buffers placed beside the SRAM pins"
 if {[llength $missed] > 0} {
   error "SRAM neighbours: no room within reach for [llength $missed] cells, first [lindex $missed 0]"
 }

@@ -97,27 +97,20 @@ proc pin_center {iterm} {
 # The macro's own ring joins the bars of each net. Returns net and centre
 # line in database units, from the LEF's shapes.
 proc turned_straps {inst} {
-  set transform [$inst getTransform]
   set box [$inst getBBox]
   set straps {}
   foreach pin {vccd1 vssd1} {
     set best ""
-    foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
-      foreach shape [$mpin getGeometry] {
-        if {[[$shape getTechLayer] getName] ne "met4"} {
-          continue
-        }
-        set bar [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        $transform apply $bar
-        if {[$bar dx] <= [$bar dy]} {
-          continue
-        }
-        set centre [expr {([$bar yMin] + [$bar yMax]) / 2}]
-        set distance [expr {$pin eq "vccd1" ? $centre - [$box yMin] : [$box yMax] - $centre}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $centre
-          set best_distance $distance
-        }
+    foreach geometry [[$inst findITerm $pin] getGeometries] {
+      lassign $geometry layer bar
+      if {[$layer getName] ne "met4" || [$bar dx] <= [$bar dy]} {
+        continue
+      }
+      set centre [expr {([$bar yMin] + [$bar yMax]) / 2}]
+      set distance [expr {$pin eq "vccd1" ? $centre - [$box yMin] : [$box yMax] - $centre}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $centre
+        set best_distance $distance
       }
     }
     lappend straps [list [expr {$pin eq "vccd1" ? "VDD" : "VSS"}] $best]
