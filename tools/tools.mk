@@ -75,3 +75,8 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256 | $(SRAM_LIBS)
 	@grep 'Verdict' $(EQ_DIR)/eqcheck.log
 	touch $@
 
+
+# LAYOUT (laypnr)
+
+# The stock flow runs every layout stage with laypnr in place of openroad.
+OPENROAD_EXE ?= /usr/local/bin/laypnr
