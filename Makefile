@@ -59,6 +59,8 @@ eqcheck: $(EQ_DIR)/passed
 
 # LAYOUT
 
+LAYOUT_NETLIST = $(abspath $(SYNTH_DIR)/$(DESIGN).v)
+
 # The layout's make include goes here.
 
 # TESTBENCH
