@@ -40,3 +40,24 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
+
+# PORTS
+# The neighbours reach the block through the chip top's repeaters: buf_4 as
+# the driver, and one buf_4 input plus about 40 um of wire as the load.
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# In func the scan ports are held by case analysis or tied low, and the SDC
+# gives them a quarter of the clk period like the shift budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# SRAM PINS
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
+reason = "the SRAM views limit address and mask slew to 0.04 ns, which no sky130hd cell meets at ss; strong drivers sit beside the pins and the flow repairs to 0.15 ns"
