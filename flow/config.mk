@@ -31,8 +31,8 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS)
 # FLOORPLAN
 # Derived from the synthesized cell area at 56% starting utilization; the
 # outline is 3:2 and no narrower than the SRAM columns allow.
-export DIE_AREA = 0 0 3106.84 2069.92
-export CORE_AREA = 5.52 5.44 3101.32 2064.48
+export DIE_AREA = 0 0 3106.84 2075.36
+export CORE_AREA = 5.52 5.44 3101.32 2069.92
 export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/floorplan.tcl
 export TAPCELL_TCL = $(HOOK_DIR)/tapcell.tcl
 export PDN_TCL = $(HOOK_DIR)/pdn.tcl
