@@ -52,6 +52,7 @@ module ec_regs_axi (
   logic [3:0]  write_strb;
   logic [9:0]  read_addr;
   logic [31:0] scratch;
+  logic [31:0] scratch_written;         // SCRATCH with the pending write merged
 
   logic write_coef;
   logic write_clk;
@@ -65,7 +66,6 @@ module ec_regs_axi (
   logic channel_free;
   logic write_issue;
   logic read_issue;
-  logic read_local;
 
   // HANDSHAKES
   assign s_axi_awready = active & ~aw_held;
@@ -123,7 +123,7 @@ module ec_regs_axi (
 
   // SEQUENCING
   // A write takes the clk channel ahead of a read, and a SCRATCH read
-  // waits one cycle behind a SCRATCH write, so a read sees every write
+  // returns a SCRATCH write of the same cycle, so a read sees every write
   // that was ready with it. The channel opens only after the clk side has
   // dropped its acknowledge.
   assign write_pending = aw_held & w_held & ~s_axi_bvalid & ~(req & req_write);
@@ -131,7 +131,6 @@ module ec_regs_axi (
   assign channel_free  = ~req & ~ack & clk_ready;
   assign write_issue   = write_pending & write_clk & channel_free;
   assign read_issue    = read_pending & read_clk & channel_free;
-  assign read_local    = read_pending & ~(read_scratch & write_pending & write_scratch);
 
   // CLK REQUEST
   // A request still open when the clk domain enters reset is withdrawn
@@ -192,14 +191,20 @@ module ec_regs_axi (
   end
 
   // SCRATCH
-  always_ff @(posedge aclk or negedge arst_n) begin
-    if (!arst_n) begin
-      scratch <= '0;
-    end else if (write_pending && write_scratch) begin
+  always_comb begin
+    scratch_written = scratch;
+    if (write_pending && write_scratch) begin
       for (int b = 0; b < 4; b++)
         if (write_strb[b])
-          scratch[8*b +: 8] <= write_data[8*b +: 8];
+          scratch_written[8*b +: 8] = write_data[8*b +: 8];
     end
+  end
+
+  always_ff @(posedge aclk or negedge arst_n) begin
+    if (!arst_n)
+      scratch <= '0;
+    else
+      scratch <= scratch_written;
   end
 
   // READ RESPONSE
@@ -221,7 +226,7 @@ module ec_regs_axi (
         s_axi_rresp  <= RespSlverr;
         s_axi_rdata  <= '0;
       end
-    end else if (read_local) begin
+    end else if (read_pending) begin
       if (read_id) begin
         s_axi_rvalid <= 1'b1;
         s_axi_rresp  <= RespOkay;
@@ -229,7 +234,7 @@ module ec_regs_axi (
       end else if (read_scratch) begin
         s_axi_rvalid <= 1'b1;
         s_axi_rresp  <= RespOkay;
-        s_axi_rdata  <= scratch;
+        s_axi_rdata  <= scratch_written;
       end else if (!read_clk || !clk_ready) begin
         s_axi_rvalid <= 1'b1;
         s_axi_rresp  <= RespSlverr;

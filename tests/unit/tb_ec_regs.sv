@@ -223,7 +223,7 @@ module tb_ec_regs;
 
   task automatic check_latency(logic [11:0] address, longint taken, longint raised);
     longint cycles;
-    cycles = raised - taken;
+    cycles = raised + 1 - taken;                 // edge at which the response can complete
     if (is_aclk_register(address) && cycles > 2)
       fail($sformatf("access to %h answered after %0d aclk cycles", address, cycles));
     if (cycles > 8)
