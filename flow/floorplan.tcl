@@ -11,7 +11,7 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 # SRAM TOP EDGES
 # Every SRAM's top edge sits 0.8 um above a multiple of 6.9 um, the global
-# router's cell. Edges 2.5 um or more above a line overflowed at the pins.
+# router's cell height, which keeps the pins along it routable.
 proc top_below {y} {
   set pitch $::sram_track_pitch
   return [expr {floor(($y - $::sram_top_offset) / $pitch) * $pitch + $::sram_top_offset}]

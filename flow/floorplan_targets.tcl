@@ -16,7 +16,7 @@ set ::sram_top_offset 0.8
 
 # GRID
 set ::met5_strap_width 1.6
-set ::met5_strap_clearance 5.0              ;# centre to centre, or the grid builder drops one
+set ::met5_strap_clearance 5.0            ;# centre to centre, or the grid builder drops one
 
 # SRAM NEIGHBOURS
 set ::capture_distance 150.0

@@ -14,6 +14,10 @@ LAYOUT_ORFS := $(MAKE) --no-print-directory -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Mak
   DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_DIR) NUM_CORES=$(NUM_CORES) \
   $(if $(OPENROAD_EXE),OPENROAD_EXE=$(OPENROAD_EXE))
 
+LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(foreach m,$(LAYOUT_SRAM_MASTERS),$(LAYOUT_VIEWS)/$(m).lef)
+
 LAYOUT_WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(if $(OPENROAD_EXE),$(OPENROAD_EXE),openroad) \
   -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
 
@@ -44,7 +48,7 @@ LAYOUT_SRAM_VIEWS := $(foreach m,$(LAYOUT_SRAM_MASTERS),$(LAYOUT_VIEWS)/$(m).lef
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the checksums of its inputs change, so a
-# fresh checkout or a touched file reruns nothing.
+# touched but unchanged file reruns nothing.
 $(LAYOUT_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
 	@md5sum $(LAYOUT_INPUTS_$*) > $@.new
@@ -76,15 +80,11 @@ place: $(LAYOUT_RESULTS)/3_place.odb
 # PICTURE
 $(LAYOUT_DIR)/placed.png: $(LAYOUT_RESULTS)/3_place.odb $(CURDIR)/flow/picture.tcl
 	LAYOUT_DEF=$(LAYOUT_RESULTS)/3_place.def LAYOUT_PNG=$@ \
-	LAYOUT_LEFS="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach m,$(LAYOUT_SRAM_MASTERS),$(LAYOUT_VIEWS)/$(m).lef)" \
-	QT_QPA_PLATFORM=offscreen $(LAYOUT_CHECK_EXE) -no_init -exit $(CURDIR)/flow/picture.tcl
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" QT_QPA_PLATFORM=offscreen $(LAYOUT_CHECK_EXE) -no_init -exit $(CURDIR)/flow/picture.tcl
 
 picture: $(LAYOUT_DIR)/placed.png
 
 # CHECKS
-LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-  $(foreach m,$(LAYOUT_SRAM_MASTERS),$(LAYOUT_VIEWS)/$(m).lef)
 LAYOUT_CHECK_ENV = LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_CONFIG=$(LAYOUT_CONFIG) HOOK_DIR=$(CURDIR)/flow
 LAYOUT_FLOORPLAN_DEF ?= $(LAYOUT_RESULTS)/2_floorplan.def
 LAYOUT_PLACED_DEF ?= $(LAYOUT_RESULTS)/3_place.def
@@ -93,8 +93,12 @@ util: $(LAYOUT_SRAM_VIEWS)
 	$(LAYOUT_CHECK_ENV) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
 	  $(LAYOUT_CHECK_EXE) -no_init -exit $(CURDIR)/scripts/start_util.tcl
 
+# Both checks run, and either fails the target.
 check-floorplan: $(LAYOUT_SRAM_VIEWS)
 	$(LAYOUT_CHECK_ENV) LAYOUT_DEF=$(LAYOUT_FLOORPLAN_DEF) \
-	  $(LAYOUT_CHECK_EXE) -no_init -exit $(CURDIR)/scripts/start_util.tcl
+	  $(LAYOUT_CHECK_EXE) -no_init -exit $(CURDIR)/scripts/start_util.tcl; start=$$?; \
 	$(LAYOUT_CHECK_ENV) LAYOUT_DEF=$(LAYOUT_PLACED_DEF) \
-	  $(LAYOUT_CHECK_EXE) -no_init -exit $(CURDIR)/scripts/check_floorplan.tcl
+	  $(LAYOUT_CHECK_EXE) -no_init -exit $(CURDIR)/scripts/check_floorplan.tcl; placed=$$?; \
+	test $$start -eq 0 -a $$placed -eq 0
+
+CLEAN_DIRS += $(LAYOUT_DIR)

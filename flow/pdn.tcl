@@ -4,7 +4,6 @@ source $::env(HOOK_DIR)/sram_query.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
