@@ -61,7 +61,7 @@ eqcheck: $(EQ_DIR)/passed
 
 LAYOUT_NETLIST = $(abspath $(SYNTH_DIR)/$(DESIGN).v)
 
-# The layout's make include goes here.
+include flow/flow.mk
 
 # TESTBENCH
 
