@@ -37,8 +37,8 @@ module ec_frame_ctrl (
   localparam int WinCycle    = 64;     // win_start position in the frame
   localparam int PreCycle    = 552;    // lane_pre position, from frame 1 on
   localparam int LaneCycle   = 560;    // lane_start position, from frame 1 on
-  localparam int OutFrame    = 3;      // first out_slot at 3 * 624 + 207 = 2079
-  localparam int OutCycle    = 207;
+  localparam int OutFrame    = 3;      // first out_slot at 3 * 624 + 207 = 2079,
+  localparam int OutCycle    = 207;    // a cycle ahead of the registered tx_valid
 
   logic       enable_prev;
   logic       clear_start;

@@ -12,7 +12,6 @@ module sky130_fd_sc_hd__sdlclkp_4 (
   always @(CLK or GATE or SCE)
     if (!CLK)
       enable_latched = GATE | SCE;
-
   /* verilator lint_on LATCH */
 
   assign GCLK = CLK & enable_latched;
