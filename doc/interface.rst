@@ -145,7 +145,9 @@ one-cycle valid. The block keeps a fixed grid of 13-cycle sample slots.
 Register map
 ------------
 
-Addresses are byte addresses. Bits 1:0 of an address are ignored.
+Addresses are byte addresses. Bits 1:0 of an address are ignored. Reserved
+bits read as 0 and are ignored on write. A write that strobes none of a
+register's bytes is answered OKAY and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -239,6 +241,8 @@ Enable, disable and clear
 - Writing ENABLE = 0 stops every engine at once. tx_valid stays low from
   then on, and the next enable starts afresh from a clearing pass, so no
   output of the earlier run reappears.
+  A clearing pass that is already running carries on to its end; the next
+  enable starts a new one anyway.
 - A CTRL write with CLEAR = 1 starts a clearing pass if ENABLE is 0 and the
   write leaves it 0. It is answered with SLVERR and changes nothing if the
   canceller is enabled or the same write sets ENABLE. A clear during a
@@ -324,9 +328,14 @@ edges after the pin rises. Both clocks must run while a reset is asserted.
 The minimum lengths cover the synchronizer and one full edge of the other
 domain, which the register port needs to see the clk domain in reset and
 drop a request that it was waiting on. A request already taken by the clk
-domain when aresetn arrives completes there. After a reset ends, an access
-offered in the first cycle is held off by ready until the synchronizer has
-released the domain, then taken normally.
+domain when aresetn arrives completes there.
+
+After aresetn ends, an access offered in the first cycle is held off by
+ready, which rises one aclk edge after the synchronizer releases (the third
+aclk edge after the pin rises), and is then taken normally. After rst_n
+ends, the register port stays ready: an access to a clk register taken at
+or before the second clk edge that samples rst_n high is answered with
+SLVERR, and one taken later is served.
 
 Scan
 ----
