@@ -71,7 +71,7 @@ module ec_analysis (
   logic [7:0]  fft_read_addr;
   logic [31:0] fft_rdata;
 
-  ec_sram_512x32 u_dl_rx (
+  ec_sram_512x32 #(.P1_READ(1'b0)) u_dl_rx (
     .clk      (gclk),
     .p0_en    (dl_enable),
     .p0_we    (dl_write),
@@ -84,7 +84,7 @@ module ec_analysis (
     .p1_rdata ()
   );
 
-  ec_sram_512x32 u_dl_ref (
+  ec_sram_512x32 #(.P1_READ(1'b0)) u_dl_ref (
     .clk      (gclk),
     .p0_en    (dl_enable),
     .p0_we    (dl_write),
@@ -110,7 +110,7 @@ module ec_analysis (
     .p1_rdata (syn_coef_rdata)
   );
 
-  ec_sram_256x32 u_fft_a (
+  ec_sram_256x32 #(.P0_READ(1'b0)) u_fft_a (
     .clk      (gclk),
     .p0_en    (fft_write),
     .p0_we    (fft_write),

@@ -140,7 +140,7 @@ module ec_lane #(
     end
   end
 
-  ec_sram_512x32 u_hist (
+  ec_sram_512x32 #(.P1_READ(1'b0)) u_hist (
     .clk      (gclk),
     .p0_en    (hist_en),
     .p0_we    (hist_we),
@@ -340,7 +340,7 @@ module ec_lane #(
     end
   end
 
-  ec_sram_512x32 u_taps (
+  ec_sram_512x32 #(.P0_READ(1'b0)) u_taps (
     .clk      (gclk),
     .p0_en    (taps_wen),
     .p0_we    (taps_wen),

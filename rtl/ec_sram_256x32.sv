@@ -1,5 +1,8 @@
 // 256x32 dual-port SRAM with read capture flops.
-module ec_sram_256x32 (
+module ec_sram_256x32 #(
+  parameter bit P0_READ = 1'b1,   // port 0 reads, else writes only
+  parameter bit P1_READ = 1'b1    // port 1 used
+) (
   input  logic        clk,
 
   input  logic        p0_en,
@@ -36,20 +39,34 @@ module ec_sram_256x32 (
 
   // READ CAPTURE
   // The macro drives its data after the falling edge, so the flops load
-  // one edge after the read was taken and hold until the next read.
-  always_ff @(posedge clk) begin
-    p0_read <= p0_en & ~p0_we;
-    p1_read <= p1_en;
+  // one edge after the read was taken and hold until the next read. A port
+  // that never reads gets no capture flops.
+  if (P0_READ) begin : gen_p0_capture
+    always_ff @(posedge clk) begin
+      p0_read <= p0_en & ~p0_we;
+    end
+
+    always_ff @(posedge clk) begin
+      if (p0_read)
+        p0_rdata <= macro_dout0;
+    end
+  end else begin : gen_p0_none
+    assign p0_read  = 1'b0;
+    assign p0_rdata = '0;
   end
 
-  always_ff @(posedge clk) begin
-    if (p0_read)
-      p0_rdata <= macro_dout0;
-  end
+  if (P1_READ) begin : gen_p1_capture
+    always_ff @(posedge clk) begin
+      p1_read <= p1_en;
+    end
 
-  always_ff @(posedge clk) begin
-    if (p1_read)
-      p1_rdata <= macro_dout1;
+    always_ff @(posedge clk) begin
+      if (p1_read)
+        p1_rdata <= macro_dout1;
+    end
+  end else begin : gen_p1_none
+    assign p1_read  = 1'b0;
+    assign p1_rdata = '0;
   end
 
 endmodule

@@ -51,7 +51,7 @@ module ec_synthesis (
   logic [7:0]  fft_p1_addr;
   logic [31:0] fft_p1_rdata;
 
-  ec_sram_256x32 u_fft_s (
+  ec_sram_256x32 #(.P0_READ(1'b0)) u_fft_s (
     .clk      (gclk),
     .p0_en    (fft_p0_en),
     .p0_we    (fft_p0_en),
@@ -72,7 +72,7 @@ module ec_synthesis (
   logic [8:0]  ovl_p1_addr;
   logic [31:0] ovl_p1_rdata;
 
-  ec_sram_512x32 u_ovl (
+  ec_sram_512x32 #(.P0_READ(1'b0)) u_ovl (
     .clk      (gclk),
     .p0_en    (ovl_p0_en),
     .p0_we    (ovl_p0_en),
