@@ -63,13 +63,40 @@ LAYOUT_NETLIST = $(abspath $(SYNTH_DIR)/$(DESIGN).v)
 
 include flow/flow.mk
 
-# TESTBENCH
+# TESTBENCH AND SIGN-OFF
 
-# The command that runs the testbench, set where the bench lands.
-BENCH_COMMAND ?=
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_OUT ?= $(BUILD)/signoff-runs
+FUNCTION_CHECKS ?= lock,design,bench
 
+# Each signoff run gets a folder of its own, because a run empties it.
 bench:
-	$(if $(strip $(BENCH_COMMAND)),$(BENCH_COMMAND),@echo "bench: BENCH_COMMAND is not set" >&2; exit 1)
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+
+model-check:
+	python3 model/test_model.py
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# OWN CHECKS
+# The floorplan checks' results are judged against signoff/pending, where a
+# miss of our own stands under a key without a colon.
+FLOORPLAN_CHECKS = util,outline,macro orientation,SRAM positions,keep-outs,pin sides,routing layers,SRAM neighbours,scan chains
+
+own-checks: place
+	mkdir -p $(SIGNOFF_OUT)
+	-$(MAKE) --no-print-directory check-floorplan > $(SIGNOFF_OUT)/floorplan.log 2>&1
+	cat $(SIGNOFF_OUT)/floorplan.log
+	python3 scripts/own_checks.py --expect "$(FLOORPLAN_CHECKS)" signoff/pending $(SIGNOFF_OUT)/floorplan.log
+
+# CONTINUOUS INTEGRATION
+# The model, the testbench under signoff, synthesis and its equivalence, the
+# layout as far as it goes, the early sign-off of the placed design and our
+# own floorplan and scan checks.
+ci: model-check bench synth eqcheck place early own-checks
+
+.PHONY: bench model-check early own-checks ci
 
 # CLEAN
 

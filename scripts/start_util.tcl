@@ -145,22 +145,29 @@ puts [format "Outline for the target: core %.2f x %.2f um (columns need %.2f um 
 puts [format "  export DIE_AREA = 0 0 %.2f %.2f" [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}]]
 puts [format "  export CORE_AREA = %.2f %.2f %.2f %.2f" $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 
-set failures {}
+set util_failures {}
 if {abs($utilization - $::target_utilization) > $::utilization_tolerance} {
-  lappend failures [format "starting utilization %.1f%% is off the %.0f%% target by more than %.0f points" \
+  lappend util_failures [format "starting utilization %.1f%% is off the %.0f%% target by more than %.0f points" \
     [expr {100 * $utilization}] [expr {100 * $::target_utilization}] [expr {100 * $::utilization_tolerance}]]
 }
+set outline_failures {}
 set die_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
 if {$die_area > $::max_die_area_um2} {
-  lappend failures [format "die of %.3f mm2 is over %.1f mm2" [expr {$die_area / 1e6}] [expr {$::max_die_area_um2 / 1e6}]]
+  lappend outline_failures [format "die of %.3f mm2 is over %.1f mm2" [expr {$die_area / 1e6}] [expr {$::max_die_area_um2 / 1e6}]]
 }
 if {abs(($die_x1 - $die_x0) / ($die_y1 - $die_y0) - $::aspect_ratio) > 0.01 * $::aspect_ratio} {
-  lappend failures "die is not 3:2"
+  lappend outline_failures "die is not 3:2"
 }
-foreach failure $failures {
-  puts "FAIL util: $failure"
+
+# Utilization and outline are reported apart, so that each can stand open alone
+foreach {name failures} [list util $util_failures outline $outline_failures] {
+  if {[llength $failures] == 0} {
+    puts "PASS $name"
+  }
+  foreach failure $failures {
+    puts "FAIL $name: $failure"
+  }
 }
-if {[llength $failures] > 0} {
+if {[llength $util_failures] + [llength $outline_failures] > 0} {
   exit 1
 }
-puts "PASS util"
