@@ -60,7 +60,16 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=converge",
+      "+test=impulse",
+      "+test=slips",
+      "+test=saturate",
+      "+test=reset_clk",
+      "+test=reset_axi",
+      "+test=reset_both +seed=7",
+      "+test=regs",
+      "+test=clear"
     ]
   },
   "spec": "doc/specification.rst",
