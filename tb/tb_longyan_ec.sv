@@ -35,10 +35,7 @@ module tb_longyan_ec;
   localparam logic [31:0] ENABLED = 32'h1;
   localparam logic [31:0] CLEARING = 32'h2;
   localparam logic [31:0] RUNNING = 32'h4;
-  localparam logic [31:0] CTRL_MASK = 32'h0000_0003;
-  localparam logic [31:0] STATUS_MASK = 32'h0000_0007;
   localparam logic [31:0] HALF_MASK = 32'h0000_FFFF;
-  localparam logic [31:0] FULL_MASK = 32'hFFFF_FFFF;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -85,12 +82,16 @@ module tb_longyan_ec;
   longint cycle = 0;                      // clk rising edges so far
   longint acycle = 0;                     // aclk rising edges so far
 
+  // aclk rises in the same time step as every second clk edge. Paths between
+  // the clocks are timed as synchronous, and any lag in a zero-delay simulation
+  // would let an aclk flop take a clk flop's new value one edge early.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 9.389;
     forever begin
-      #(period_ns / 2.0) clk = 1'b1;
-      #0.3 aclk = ~aclk;
-      #(period_ns / 2.0 - 0.3) clk = 1'b0;
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      aclk = ~aclk;
+      #(period_ns / 2.0) clk = 1'b0;
     end
   end
 
@@ -112,14 +113,18 @@ module tb_longyan_ec;
     #1;
   endtask
 
+  realtime aclk_edge_time = 0.0;
+
+  always @(posedge aclk) aclk_edge_time = $realtime;
+
   task automatic aclk_drive();
     @(posedge aclk);
     #1;
   endtask
 
-  // From a drive point to 1 ns before the next aclk edge.
+  // 1 ns before the next aclk edge.
   task automatic aclk_sample();
-    #(2.0 * period_ns - 2.0);
+    #(aclk_edge_time + 2.0 * period_ns - 1.0 - $realtime);
   endtask
 
   // VERDICT
@@ -343,6 +348,7 @@ module tb_longyan_ec;
   int last_w_wait = 0;
   int last_ar_wait = 0;
   int last_answer = 0;
+  longint last_taken_cycle = 0;           // clk edge matching the aclk edge that took the transfer
   longint axi_quiet_until = 0;            // stability checks rest around aresetn
   longint axi_low_from = 1;               // outputs must be low in these aclk cycles
   longint axi_low_to = 0;
@@ -409,7 +415,10 @@ module tb_longyan_ec;
         if (last_answer > answer_limit(address) && !axi_tolerant)
           fail($sformatf("write to %03h answered %0d aclk cycles after it was taken", address, last_answer));
       end
-      if (taken < 0 && aw_done && w_done) taken = (aw_edge > w_edge) ? aw_edge : w_edge;
+      if (taken < 0 && aw_done && w_done) begin
+        taken = (aw_edge > w_edge) ? aw_edge : w_edge;
+        last_taken_cycle = cycle + 1;
+      end
       if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
         response = s_axi_bresp;
         answered = 1'b1;
@@ -460,6 +469,7 @@ module tb_longyan_ec;
       if (s_axi_arvalid && s_axi_arready === 1'b1) begin
         ar_done = 1'b1;
         taken = acycle + 1;
+        last_taken_cycle = cycle + 1;
       end else if (s_axi_arvalid) last_ar_wait++;
       if (s_axi_rvalid === 1'b1 && taken >= 0 && taken <= acycle && first_answer < 0) begin
         first_answer = acycle + 1;
@@ -548,26 +558,45 @@ module tb_longyan_ec;
       fail($sformatf("read of %03h answered SLVERR with data %08h", address, data));
   endtask
 
-  task automatic expect_reg(input logic [11:0] address, input logic [31:0] value,
-                            input logic [31:0] mask = FULL_MASK);
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] value);
     logic [31:0] data;
     read_reg(address, data);
-    if ((data & mask) !== (value & mask))
-      fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", address, data, value, mask));
+    if (data !== value) fail($sformatf("register %03h reads %08h, expected %08h", address, data, value));
   endtask
 
   task automatic expect_counts(input int rx_missing, input int rx_extra, input int ref_missing, input int ref_extra);
-    expect_reg(RX_MISSING, rx_missing, HALF_MASK);
-    expect_reg(RX_EXTRA, rx_extra, HALF_MASK);
-    expect_reg(REF_MISSING, ref_missing, HALF_MASK);
-    expect_reg(REF_EXTRA, ref_extra, HALF_MASK);
+    expect_reg(RX_MISSING, rx_missing);
+    expect_reg(RX_EXTRA, rx_extra);
+    expect_reg(REF_MISSING, ref_missing);
+    expect_reg(REF_EXTRA, ref_extra);
   endtask
 
   task automatic expect_reset_values();
-    expect_reg(CTRL, 0, CTRL_MASK);
-    expect_reg(MU, 0, HALF_MASK);
+    expect_reg(CTRL, 0);
+    expect_reg(MU, 0);
     expect_reg(DELTA, DELTA_RESET);
     expect_counts(0, 0, 0, 0);
+  endtask
+
+  // A clk register access taken up to the second clk edge that samples rst_n high is refused.
+  task automatic read_after_rst_n(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit answered;
+    axi_read(address, data, response, answered);
+    if (!answered) fail($sformatf("no response to the read of %03h after rst_n", address));
+    else if (last_taken_cycle <= rst_rise_cycle + 2) begin
+      if (response !== SLVERR || data !== 32'd0)
+        fail($sformatf("read of %03h taken %0d clk edges after rst_n rose answered %s %08h, expected SLVERR",
+                       address, last_taken_cycle - rst_rise_cycle, response_name(response), data));
+    end else if (response !== OKAY || data !== value)
+      fail($sformatf("read of %03h taken %0d clk edges after rst_n rose answered %s %08h, expected OKAY %08h",
+                     address, last_taken_cycle - rst_rise_cycle, response_name(response), data, value));
+  endtask
+
+  // ready rises at the third aclk edge after aresetn does, so a read offered at once waits three cycles
+  task automatic check_held_off(input string what);
+    if (last_ar_wait != 3) fail($sformatf("%s held off for %0d aclk cycles, expected 3", what, last_ar_wait));
   endtask
 
   // The pass starts between start_min and start_max and must last exactly 512 cycles.
@@ -689,7 +718,7 @@ module tb_longyan_ec;
   task automatic program_settings();
     write_reg(MU, case_mu);
     write_reg(DELTA, case_delta);
-    expect_reg(MU, case_mu, HALF_MASK);
+    expect_reg(MU, case_mu);
     expect_reg(DELTA, case_delta);
   endtask
 
@@ -744,7 +773,7 @@ module tb_longyan_ec;
     mon_run = 1'b0;
     mon_lenient = 1'b0;
     grid_set = 1'b0;
-    expect_reg(STATUS, 0, STATUS_MASK);
+    expect_reg(STATUS, 0);
   endtask
 
   // FIGURES
@@ -822,7 +851,7 @@ module tb_longyan_ec;
     check_compared(case_outputs, name);
     if (slips) expect_counts(1, 1, 1, 1);
     else expect_counts(0, 0, 0, 0);
-    expect_reg(STATUS, ENABLED | RUNNING, STATUS_MASK);
+    expect_reg(STATUS, ENABLED | RUNNING);
     if (name == "impulse") report_latency();
     if (name == "converge") report_cancellation();
     report_interval();
@@ -858,11 +887,11 @@ module tb_longyan_ec;
     enable_canceller();
     start_vectors(case_outputs);
     wait_output(100);
-    expect_reg(STATUS, ENABLED | RUNNING, STATUS_MASK);
+    expect_reg(STATUS, ENABLED | RUNNING);
     write_reg(CTRL, ENABLE);
     write_reg(MU, case_mu);
-    expect_reg(STATUS, ENABLED | RUNNING, STATUS_MASK);
-    expect_reg(CTRL, ENABLE, CTRL_MASK);
+    expect_reg(STATUS, ENABLED | RUNNING);
+    expect_reg(CTRL, ENABLE);
     wait_output(case_outputs + 2);
     check_compared(case_outputs, "workload");
     expect_counts(0, 0, 0, 0);
@@ -893,12 +922,13 @@ module tb_longyan_ec;
     axi_now = 1'b1;
     strict_ready = 1'b0;
     expect_reg(ID, ID_VALUE);
+    check_held_off("the first read after reset");
     strict_ready = 1'b1;
     wait_clear_done(rst_rise_cycle, rst_rise_cycle + 4, 1'b0);
 
     // reset values
     expect_reset_values();
-    expect_reg(STATUS, 0, STATUS_MASK);
+    expect_reg(STATUS, 0);
     expect_reg(ID, ID_VALUE);
     expect_reg(SCRATCH, 0);
 
@@ -914,11 +944,11 @@ module tb_longyan_ec;
     write_reg(SCRATCH, 32'h89AB_CDEF, OKAY, 4'b1010);
     expect_reg(SCRATCH, 32'h89FF_CD00);
     write_reg(MU, 32'hFFFF_FFFF);
-    expect_reg(MU, 32'h0000_FFFF, HALF_MASK);
+    expect_reg(MU, 32'h0000_FFFF);
     write_reg(MU, 32'h0000_1234, OKAY, 4'b0010);
-    expect_reg(MU, 32'h0000_12FF, HALF_MASK);
+    expect_reg(MU, 32'h0000_12FF);
     write_reg(MU, 32'h0000_5634, OKAY, 4'b0001);
-    expect_reg(MU, 32'h0000_1234, HALF_MASK);
+    expect_reg(MU, 32'h0000_1234);
     write_reg(DELTA, 32'h1122_3344);
     expect_reg(DELTA, 32'h1122_3344);
     data = 32'h1122_3344;
@@ -928,15 +958,18 @@ module tb_longyan_ec;
       expect_reg(DELTA, data);
     end
     write_reg(CTRL, ENABLE, OKAY, 4'b0000);
-    expect_reg(STATUS, 0, STATUS_MASK);
-    expect_reg(CTRL, 0, CTRL_MASK);
+    expect_reg(STATUS, 0);
+    expect_reg(CTRL, 0);
+    write_reg(CTRL, 32'hFFFF_FFFC);
+    expect_reg(STATUS, 0);
+    expect_reg(CTRL, 0);
 
     // address bits 1:0 are ignored
     write_reg(SCRATCH + 12'd3, 32'hCAFE_F00D);
     expect_reg(SCRATCH, 32'hCAFE_F00D);
     expect_reg(SCRATCH + 12'd1, 32'hCAFE_F00D);
     write_reg(MU + 12'd2, 32'h0000_0BEE);
-    expect_reg(MU + 12'd3, 32'h0000_0BEE, HALF_MASK);
+    expect_reg(MU + 12'd3, 32'h0000_0BEE);
 
     // read-only registers
     write_reg(STATUS, 32'hFFFF_FFFF, SLVERR);
@@ -945,7 +978,7 @@ module tb_longyan_ec;
     write_reg(REF_MISSING, 32'hFFFF_FFFF, SLVERR);
     write_reg(REF_EXTRA, 32'hFFFF_FFFF, SLVERR);
     write_reg(ID, 32'hFFFF_FFFF, SLVERR);
-    expect_reg(STATUS, 0, STATUS_MASK);
+    expect_reg(STATUS, 0);
     expect_counts(0, 0, 0, 0);
     expect_reg(ID, ID_VALUE);
 
@@ -963,8 +996,8 @@ module tb_longyan_ec;
     read_reg(12'hBFC, data, SLVERR);
     read_reg(12'hFFC, data, SLVERR);
     expect_reg(SCRATCH, 32'hCAFE_F00D);
-    expect_reg(MU, 32'h0000_0BEE, HALF_MASK);
-    expect_reg(CTRL, 0, CTRL_MASK);
+    expect_reg(MU, 32'h0000_0BEE);
+    expect_reg(CTRL, 0);
 
     // coefficient window
     read_reg(COEF, data, SLVERR);
@@ -997,7 +1030,7 @@ module tb_longyan_ec;
       expect_reg(SCRATCH, 32'h1357_9BDF);
       axi_write(MU, 32'h0000_2468, 4'hF, response, answered, 0, 4);
       if (!answered || response !== OKAY) fail("write with the address first not answered OKAY");
-      expect_reg(MU, 32'h0000_2468, HALF_MASK);
+      expect_reg(MU, 32'h0000_2468);
       axi_write(DELTA, 32'h0000_9999, 4'hF, response, answered, 5, 2);
       if (!answered || response !== OKAY) fail("write with the data two cycles first not answered OKAY");
       expect_reg(DELTA, 32'h0000_9999);
@@ -1009,7 +1042,7 @@ module tb_longyan_ec;
     write_reg(SCRATCH, 32'h0F0F_0F0F);
     expect_reg(SCRATCH, 32'h0F0F_0F0F);
     write_reg(MU, 32'h0000_4321);
-    expect_reg(MU, 32'h0000_4321, HALF_MASK);
+    expect_reg(MU, 32'h0000_4321);
     write_reg(12'h030, 0, SLVERR);
     read_reg(12'h030, data, SLVERR);
     b_hold = 0;
@@ -1017,39 +1050,48 @@ module tb_longyan_ec;
 
     // CLEAR together with ENABLE
     write_reg(CTRL, ENABLE | CLEAR, SLVERR);
-    expect_reg(STATUS, 0, STATUS_MASK);
-    expect_reg(CTRL, 0, CTRL_MASK);
+    expect_reg(STATUS, 0);
+    expect_reg(CTRL, 0);
 
     // a second clear restarts the pass
     offered = cycle;
     write_reg(CTRL, CLEAR);
-    expect_reg(CTRL, 0, CTRL_MASK);
-    expect_reg(STATUS, CLEARING, STATUS_MASK);
+    expect_reg(CTRL, 0);
+    expect_reg(STATUS, CLEARING);
     clk_wait_until(offered + 250);
     offered = cycle;
     write_reg(CTRL, CLEAR);
     answered_at = cycle;
     wait_clear_done(offered, answered_at, 1'b0);
 
+    // a disable during the enable's pass lets that pass run to its end
+    offered = cycle;
+    write_reg(CTRL, ENABLE);
+    answered_at = cycle;
+    clk_wait(200);
+    write_reg(CTRL, 0);
+    expect_reg(STATUS, CLEARING);
+    wait_clear_done(offered, answered_at, 1'b0);
+
     // enable, and enable again
     enable_canceller();
-    expect_reg(CTRL, ENABLE, CTRL_MASK);
-    expect_reg(STATUS, ENABLED, STATUS_MASK);
+    expect_reg(CTRL, ENABLE);
+    expect_reg(STATUS, ENABLED);
     write_reg(CTRL, ENABLE);
-    expect_reg(STATUS, ENABLED, STATUS_MASK);
+    expect_reg(STATUS, ENABLED);
 
     // refused while enabled
     write_reg(CTRL, ENABLE | CLEAR, SLVERR);
     write_reg(CTRL, CLEAR, SLVERR);
-    expect_reg(STATUS, ENABLED, STATUS_MASK);
-    expect_reg(CTRL, ENABLE, CTRL_MASK);
+    expect_reg(STATUS, ENABLED);
+    expect_reg(CTRL, ENABLE);
     write_reg(COEF + 12'h010, 32'h7FFF_7FFF, SLVERR);
     write_reg(12'h7FC, 32'h7FFF_7FFF, SLVERR, 4'b0011);
 
     // disable
     write_reg(CTRL, 0);
-    expect_reg(STATUS, 0, STATUS_MASK);
-    expect_reg(CTRL, 0, CTRL_MASK);
+    expect_reg(STATUS, 0);
+    expect_reg(CTRL, 0);
     write_reg(COEF, 32'h0000_0001);
   endtask
 
@@ -1084,7 +1126,7 @@ module tb_longyan_ec;
         wait_clear_done(offered, answered_at, 1'b0);
       join
       expect_counts(0, 0, 0, 0);
-      expect_reg(STATUS, 0, STATUS_MASK);
+      expect_reg(STATUS, 0);
 
       // enable, again with junk valids during the pass
       offered = cycle;
@@ -1109,8 +1151,6 @@ module tb_longyan_ec;
 
   task automatic run_reset_clk();
     logic [31:0] data;
-    logic [1:0] response;
-    bit answered;
 
     bring_up("workload");
     start_vectors(case_outputs);
@@ -1131,18 +1171,10 @@ module tb_longyan_ec;
     // an access in the first cycle after the release
     #0.5;
     axi_now = 1'b1;
-    strict_ready = 1'b0;
-    axi_read(STATUS, data, response, answered);
-    strict_ready = 1'b1;
-    if (!answered) fail("no response to the first STATUS read after rst_n");
-    else if (response === OKAY && (data & STATUS_MASK) !== CLEARING)
-      fail($sformatf("first STATUS after rst_n reads %08h, expected a clearing pass", data));
-    else if (response !== OKAY && response !== SLVERR)
-      fail($sformatf("first STATUS read after rst_n answered %s", response_name(response)));
-    $display("first STATUS read after rst_n: %s %08h", response_name(response), data);
+    read_after_rst_n(STATUS, CLEARING);
     wait_clear_done(rst_rise_cycle, rst_rise_cycle + 4, 1'b0);
     expect_reset_values();
-    expect_reg(STATUS, 0, STATUS_MASK);
+    expect_reg(STATUS, 0);
 
     // a long rst_n: clk registers refuse, aclk registers answer
     fork
@@ -1160,6 +1192,19 @@ module tb_longyan_ec;
         if (rst_n !== 1'b0) fail("the accesses outlasted the long rst_n");
       end
     join
+    wait_clear_done(rst_rise_cycle, rst_rise_cycle + 4, 1'b0);
+    expect_reset_values();
+
+    // reads offered 0, 1 and 2 aclk cycles after rst_n ends, from both clk phases
+    for (int k = 0; k < 6; k++) begin
+      clk_wait(24);
+      while (cycle % 2 != k % 2) clk_drive();
+      pulse_rst_n(4);
+      #0.5;
+      repeat (k / 2) aclk_drive();
+      axi_now = 1'b1;
+      read_after_rst_n(STATUS, CLEARING);
+    end
     wait_clear_done(rst_rise_cycle, rst_rise_cycle + 4, 1'b0);
     expect_reset_values();
 
@@ -1221,14 +1266,13 @@ module tb_longyan_ec;
     #0.5;
     axi_now = 1'b1;
     strict_ready = 1'b0;
-    expect_reg(MU, case_mu, HALF_MASK);
-    $display("first read after aresetn held off for %0d aclk cycles", last_ar_wait);
-    if (last_ar_wait > 4) fail($sformatf("the first read after aresetn waited %0d cycles", last_ar_wait));
+    expect_reg(MU, case_mu);
+    check_held_off("the first read after aresetn");
     strict_ready = 1'b1;
     expect_reg(SCRATCH, 0);
     expect_reg(DELTA, case_delta);
     expect_reg(ID, ID_VALUE);
-    expect_reg(STATUS, ENABLED | RUNNING, STATUS_MASK);
+    expect_reg(STATUS, ENABLED | RUNNING);
     wait_output(case_outputs + 2);
     check_compared(case_outputs, "through aresetn");
     expect_counts(0, 0, 0, 0);
@@ -1240,7 +1284,6 @@ module tb_longyan_ec;
       logic [31:0] old_value;
       logic [31:0] new_value;
       read_reg(MU, old_value);
-      old_value &= HALF_MASK;
       new_value = 32'h0000_1000 + k;
       aclk_drive();
       axi_now = 1'b1;
@@ -1257,7 +1300,6 @@ module tb_longyan_ec;
       clk_wait(8);
       read_reg(MU, data);
       strict_ready = 1'b1;
-      data &= HALF_MASK;
       if (data === old_value) kept_old++;
       else if (data === new_value) took_new++;
       else fail($sformatf("aresetn %0d cycles into a MU write left %08h, neither %08h nor %08h",
@@ -1265,7 +1307,7 @@ module tb_longyan_ec;
     end
     $display("aresetn during a MU write: %0d kept the old value, %0d took the new one", kept_old, took_new);
     expect_reg(SCRATCH, 0);
-    expect_reg(STATUS, ENABLED | RUNNING, STATUS_MASK);
+    expect_reg(STATUS, ENABLED | RUNNING);
   endtask
 
   task automatic run_reset_both();
@@ -1304,7 +1346,7 @@ module tb_longyan_ec;
           endcase
           if ($urandom_range(1)) axi_write(address, $urandom(), 4'($urandom()), response, answered);
           else axi_read(address, data, response, answered);
-          repeat ($urandom_range(5)) aclk_drive();
+          repeat ($urandom_range(5)) if (random_traffic) aclk_drive();
         end
       end
       begin
@@ -1320,10 +1362,11 @@ module tb_longyan_ec;
     axi_now = 1'b1;
     strict_ready = 1'b0;
     expect_reg(SCRATCH, 0);
+    check_held_off("the first read after both resets");
     strict_ready = 1'b1;
     wait_clear_done(rst_rise_cycle, rst_rise_cycle + 4, 1'b0);
     expect_reset_values();
-    expect_reg(STATUS, 0, STATUS_MASK);
+    expect_reg(STATUS, 0);
     expect_reg(ID, ID_VALUE);
 
     // rst_n in each clk cycle of a write to MU: the write never lands after the reset
@@ -1348,7 +1391,7 @@ module tb_longyan_ec;
       clk_wait(12);
       read_reg(MU, data);
       strict_ready = 1'b1;
-      if ((data & HALF_MASK) !== 32'd0)
+      if (data !== 32'd0)
         fail($sformatf("MU reads %08h after rst_n %0d cycles into its write, expected the reset value", data, k));
     end
     $display("rst_n during a MU write: %0d of 20 writes refused with SLVERR", refused);
