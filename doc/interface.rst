@@ -147,7 +147,9 @@ Register map
 
 Addresses are byte addresses. Bits 1:0 of an address are ignored. Reserved
 bits read as 0 and are ignored on write. A write that strobes none of a
-register's bytes is answered OKAY and changes nothing.
+writable register's bytes is answered OKAY and changes nothing; a write to a
+read-only or unmapped address is answered SLVERR whatever its strobes. The
+port has no AxPROT signals.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +232,8 @@ starts. MU and DELTA are taken by the engines at the start of every frame's
 lane pass, so a write takes effect for whole frames. Byte strobes select the
 bytes that a write changes, for registers and coefficients alike. The
 coefficients must be loaded before the canceller is enabled; they are kept
-through a clearing pass and through aresetn.
+through a clearing pass, through aresetn and through rst_n, whose
+synchronized assertion never cuts a macro access short.
 
 Enable, disable and clear
 -------------------------
@@ -335,7 +338,12 @@ ready, which rises one aclk edge after the synchronizer releases (the third
 aclk edge after the pin rises), and is then taken normally. After rst_n
 ends, the register port stays ready: an access to a clk register taken at
 or before the second clk edge that samples rst_n high is answered with
-SLVERR, and one taken later is served.
+SLVERR, and one taken later is served. A write to a clk register that is
+under way when rst_n falls is answered OKAY or SLVERR depending on whether
+the clk domain took it before entering reset; either way the register reads
+its reset value afterwards. These cycle rules assume aclk's edge inside the
+0 to 0.6 ns window; a simulation without delays must give both clocks
+coincident edges, as the timed hardware sees them.
 
 Scan
 ----
