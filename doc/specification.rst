@@ -532,3 +532,89 @@ ec_clock_gate, enabled while ``run`` or ``clearing`` is high, and takes
 gated clock. u_analysis also opens its gate for a pending coefficient write
 and for the last clearing write, which reaches the macro one edge after
 ``clearing`` falls.
+
+Floorplan
+---------
+
+The stream runs west to east across the die, and so do the units. The four
+analysis SRAMs stand unturned in a block along the west edge (dl_rx, coef,
+fft_a and dl_ref from north to south), each mirrored so that its ports face
+a channel. The input pins enter through the channel between coef and fft_a.
+East of that block stand five turned columns, lanes 0 to 3 and then the
+synthesis engine, each with its north macro (hist or ovl) along the north
+edge and its south macro (taps or fft_s) along the south edge. The logic
+fills the band between the two rows, which runs to the output pins on the
+east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Value
+     - Derivation
+   * - Column width
+     - 416.54 um
+     - a turned 512x32
+   * - Columns and gaps
+     - 5 x 416.54 + 40 + 40 + 100 + 40 + 40 um
+     - 40 um gaps for the data pins, capture flops and pin drivers; 100 um
+       between lanes 1 and 2 for the register port
+   * - West block
+     - 683.1 um plus a 30 um strip and a 40 um gap
+     - an unturned 512x32
+   * - Core width
+     - 3095.8 um
+     - the sum, with a 40 um strip east of the last column
+   * - Die
+     - 3106.84 x 2075.36 um (6.45 mm2)
+     - 3:2 on that width, inside the 7 mm2 of the die plan
+   * - Band
+     - 648.6 um tall
+     - the die height less two turned rows and their strips
+   * - North and south strips
+     - 26.7 and 23.0 um
+     - rows under 14 um get no taps, and the macros' short-edge pins need
+       room to be reached
+   * - Keep-out
+     - 5 um halo round each SRAM
+     -
+   * - SRAM top edges
+     - 0.8 um above a multiple of 6.9 um
+     - aligns the macro pins with the routing grid
+   * - Starting utilization
+     - 36.8% (0.935 mm2 of cells over 2.54 mm2)
+     - measured by ``make util``; the target of 56% is open, see below
+
+The column minimum fixes the outline, and at 3:2 it gives 2.54 mm2 of free
+core for 0.935 mm2 of cells. The plan expected 1.1 to 1.2 mm2 of cells, so
+56% is not reached. A compact arrangement at 56% (six columns with coef and
+fft_a in the band) left 20,197 tracks of global-route overflow and -1.04 ns
+of setup slack after placement, so we keep this one and carry the miss.
+
+Capture flops of the SRAM read data are placed beside their pins before
+global placement and stay within 23 um of them. Each run of address or mask
+pins on one net gets its own buf_8 beside the pins, at most 21 um away,
+which the repair steps leave alone.
+
+Power grid
+----------
+
+Signals route on met1 to met4 and the grid uses met4 and met5. met4 straps
+stand over the band, in every gap and in every strip that holds cells, and
+met5 straps cross the whole die; the block's supply pins are the met5
+straps, where the chip's straps join. The unturned macros' met4 ring bars
+run north-south and join met5 where they cross. Turned, the bars run
+east-west, parallel to met5, so a macro grid places a met5 strap over one
+bar of each net of each turned macro (the builder drops straps closer than
+about 5 um, and the two nets' bars are 3.4 um apart); the macro's own ring
+joins the bars of a net. Each SRAM is taken at 4 mW for IR analysis.
+
+Scan
+----
+
+Every flop is swapped for its scan twin after the floorplan, and ten chains
+are stitched by location after global placement, 1310 or 1311 flops each.
+The aclk flops sit in the middle of chains between two lockup latches
+(dlxtn), so every chain starts and ends on clk, and no chain ends on a
+reset synchronizer's first stage. scan_en reaches the flops and the clock
+gates' test enables through a buffer tree.
