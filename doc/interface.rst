@@ -109,6 +109,14 @@ Clocks and budgets
    * - scan ports in shift
      - 25% of the 40 ns period
 
+Every input, the clocks included, is timed as driven by a
+sky130_fd_sc_hd__buf_4, and every output drives 10 fF. The neighbours (the
+down-converter, the remodulator and the AXI interconnect) reach the block
+through the chip top's repeaters, and buf_4 is a mid-size repeater; 10 fF is
+one buf_4 input (2.4 fF at ss) and about 40 um of wire to the next repeater
+at the block's edge. The integration must keep to these or time the block
+again.
+
 The chip must derive aclk from clk so that the phase window above holds,
 because paths between the two clocks are timed as synchronous. Budgets count
 from the mean clock arrival at the block's registers.
