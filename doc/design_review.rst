@@ -71,8 +71,11 @@ Findings on the plan
      - aclk's phase against clk at the pins had no budget; clk to aclk
        paths fail hold at ff and aclk to clk paths lose 0.59 ns at ss.
      - serious
-     - aclk follows clk by 0 to 0.6 ns at the pins; the SDC states it as
-       source latency and the interface specification requires it.
+     - aclk follows clk by 0 to 0.6 ns at the pins, which the interface
+       specification requires. The SDC adds the late 0.6 ns as uncertainty
+       on aclk to clk setup and clk to aclk hold, because a source latency
+       window is taken at one end on both sides of a check and would also
+       charge every AXI port.
      - SDC; timing at both corners not yet run on a routed database
    * - DR-8
      - A stalled coefficient write while enabled blocks the write that
@@ -160,3 +163,11 @@ Second reading of the plan
      - Clear is refused while enabled; disable stops every engine; every
        enable runs the clearing pass before the grid is set.
      - bench runs ``clear`` and ``regs``
+   * - DR-18
+     - The plan's outline rested on 1.1 to 1.2 mm2 of cells; synthesis
+       gives 0.935 mm2 after the scan swap, and the column minimum fixes a
+       6.45 mm2 outline, so the starting utilization is 36.8%.
+     - serious
+     - None found: a compact arrangement at 56% overflowed global routing
+       by 20,197 tracks (run 02). The miss stays open with its figure.
+     - runs 01 and 02; utilization check
