@@ -638,8 +638,18 @@ module ec_analysis (
     end
   end
 
+  // The checks wait for the first reset, because a random start state can
+  // trip them before it. The flag is set in an assertion's action, which
+  // synthesis drops with the assertion, so it costs no register.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge gclk) begin
-    if (rst_n && !clearing) begin
+    if (!rst_n)
+      reset_taken: assert (!rst_n) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst_n && reset_seen && !clearing) begin
       if (lane_start) begin
         fft_before_lanes: assert (half_unread[!frame_cnt[0]] && !fft_active)
           else $error("lane pass of half %0d starts before its FFT has finished", !frame_cnt[0]);

@@ -239,11 +239,21 @@ module ec_synthesis_ifft (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) e_valid |-> (e_pos == e_count[5:0]))
+  // The checks wait for the first reset, because a random start state can
+  // trip them before it. The flag is set in an assertion's action, which
+  // synthesis drops with the assertion, so it costs no register.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_taken: assert (!rst_n) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) reset_seen && e_valid |-> (e_pos == e_count[5:0]))
     else $error("e_pos %0d arrived as position %0d of the frame", e_pos, e_count[5:0]);
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> (queue_count != 2'd2) || pop)
+  assert property (@(posedge clk) disable iff (!rst_n) reset_seen && push |-> (queue_count != 2'd2) || pop)
     else $error("butterfly result queue overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> (result_q == push_operand))
+  assert property (@(posedge clk) disable iff (!rst_n) reset_seen && push |-> (result_q == push_operand))
     else $error("butterfly result q=%0d out of order", result_q);
 
 endmodule

@@ -240,11 +240,21 @@ module ec_synthesis_overlap (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) stage_fetch[9] |-> ($signed(completed_count - fetch_count) > 0))
+  // The checks wait for the first reset, because a random start state can
+  // trip them before it. The flag is set in an assertion's action, which
+  // synthesis drops with the assertion, so it costs no register.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_taken: assert (!rst_n) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) reset_seen && stage_fetch[9] |-> ($signed(completed_count - fetch_count) > 0))
     else $error("output word %0d read before the overlap-add completed it", fetch_count);
-  assert property (@(posedge clk) disable iff (!rst_n) (out_slot && !clearing) |-> word_ready)
+  assert property (@(posedge clk) disable iff (!rst_n) reset_seen && out_slot && !clearing |-> word_ready)
     else $error("out_slot without a fetched output word");
-  assert property (@(posedge clk) disable iff (!rst_n) stage_fetch[9] |-> !stage_valid[9])
+  assert property (@(posedge clk) disable iff (!rst_n) reset_seen && stage_fetch[9] |-> !stage_valid[9])
     else $error("output fetch and overlap read meet on ovl port 1");
 
 endmodule
