@@ -20,6 +20,13 @@ FULL_SCALE = 32768
 MU = 0xC000
 DELTA = 0x00010000
 
+# The slips case has odd settings and a strong desired signal, which keeps
+# the error large, so that the low bits of the step product MU * r reach its
+# outputs. With the workload's weak desired signal they flip no step at all.
+SLIPS_MU = 0x4C6B
+SLIPS_DELTA = 0x00123457
+SLIPS_DESIRED_POWER_DB = -6.0
+
 REF_POWER_DB = -12.0
 DESIRED_POWER_DB = REF_POWER_DB - 30.0
 COUPLING_GAIN_DB = -6.0
@@ -68,9 +75,9 @@ def to_words(signal):
 
 
 # The shorter cases take a prefix of the same draw.
-def workload_signals(length):
+def workload_signals(length, desired_power_db=DESIRED_POWER_DB):
     ref = gaussian(REF_SEED, length, REF_POWER_DB)
-    desired = gaussian(DESIRED_SEED, length, DESIRED_POWER_DB)
+    desired = gaussian(DESIRED_SEED, length, desired_power_db)
     rx = desired + np.convolve(ref, coupling())[:length]
     return to_words(rx), to_words(ref)
 
@@ -105,13 +112,13 @@ def make_cases(coef):
     cases["impulse"] = dict(rx=rx, ref=ref, model_rx=rx, model_ref=ref, mu=0, delta=DELTA, impulse=100)
 
     slots = 48 * 24
-    rx, ref = workload_signals(slots)
+    rx, ref = workload_signals(slots, SLIPS_DESIRED_POWER_DB)
     model_rx = rx.copy()
     model_ref = ref.copy()
     for slot, _, stream, event, _ in SLIPS:
         if event == "missing":
             (model_rx if stream == "rx" else model_ref)[slot] = 0
-    cases["slips"] = dict(rx=rx, ref=ref, model_rx=model_rx, model_ref=model_ref, mu=MU, delta=DELTA)
+    cases["slips"] = dict(rx=rx, ref=ref, model_rx=model_rx, model_ref=model_ref, mu=SLIPS_MU, delta=SLIPS_DELTA)
 
     # Full-scale noise, constant runs and a long silence of ref drive every
     # clamp: window and stage sat16, sym16 of e, g and taps at their limits,
