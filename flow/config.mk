@@ -29,11 +29,11 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_FA
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
 
 # FLOORPLAN
-# The SRAM columns and their gaps need 3095.8 um of core width, and the 3:2
+# The SRAM columns and their gaps need 3115.8 um of core width, and the 3:2
 # outline follows from that. scripts/start_util.tcl measures the starting
 # utilization against it.
-export DIE_AREA = 0 0 3106.84 2075.36
-export CORE_AREA = 5.52 5.44 3101.32 2069.92
+export DIE_AREA = 0 0 3127.08 2088.96
+export CORE_AREA = 5.52 5.44 3121.56 2083.52
 export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/floorplan.tcl
 export TAPCELL_TCL = $(HOOK_DIR)/tapcell.tcl
 export PDN_TCL = $(HOOK_DIR)/pdn.tcl

@@ -106,9 +106,11 @@ place_sram $fft_a $analysis_x [expr {$fft_a_top - $fft_a_height}] 0 S E
 
 # LANE AND SYNTHESIS COLUMNS
 # Turned, north macro against the north strip, south macro against the south
-# strip. Port 0's control faces the band. hist's port 0 and the read ports of
-# taps, ovl and fft_s face east; the write data of the south macros and ovl
-# faces west.
+# strip. Port 0's control faces the band. Port 0 of the north macros and the
+# read ports of taps and fft_s face east; the write data of the south macros
+# faces west. ovl's write data faces the east strip, because hist3's data
+# pins fill the gap west of it and the global router overflowed there with
+# both buses in it.
 set column_x [expr {$analysis_x + [sram_width $dl_rx] + $::column_gap}]
 set columns {{hist0 taps0} {hist1 taps1} {hist2 taps2} {hist3 taps3} {ovl fft_s}}
 set column_index 0
@@ -117,12 +119,11 @@ foreach column $columns {
   set north [dict get $srams $north_role]
   set south [dict get $srams $south_role]
 
-  set north_data [expr {$north_role eq "ovl" ? "W" : "E"}]
   set north_top_edge $north_top
-  place_sram $north $column_x [expr {$north_top_edge - [sram_width $north]}] 1 $north_data S
+  place_sram $north $column_x [expr {$north_top_edge - [sram_width $north]}] 1 E S
   while {![straps_clear $north $met5_lines]} {
     set north_top_edge [expr {$north_top_edge - $::sram_track_pitch}]
-    place_sram $north $column_x [expr {$north_top_edge - [sram_width $north]}] 1 $north_data S
+    place_sram $north $column_x [expr {$north_top_edge - [sram_width $north]}] 1 E S
   }
   lappend met5_lines {*}[turned_straps $north]
 
@@ -135,7 +136,7 @@ foreach column $columns {
   lappend met5_lines {*}[turned_straps $south]
 
   set column_width [expr {max([sram_height $north], [sram_height $south])}]
-  set gap [expr {$column_index == 1 ? $::register_gap : $::column_gap}]
+  set gap [expr {$column_index == 1 ? $::register_gap : $column_index == 3 ? $::synthesis_gap : $::column_gap}]
   set column_x [expr {$column_x + $column_width + $gap}]
   incr column_index
 }

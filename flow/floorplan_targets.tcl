@@ -8,6 +8,7 @@ set ::max_die_area_um2 7.0e6
 set ::macro_halo 5.0                      ;# rows kept this far from every SRAM
 set ::column_gap 40.0
 set ::register_gap 100.0                  ;# between the lane 1 and lane 2 columns
+set ::synthesis_gap 60.0                  ;# between lane 3 and ovl, both faces in use
 set ::east_strip 40.0
 set ::west_strip 30.0                     ;# holds one VDD and one VSS met4 strap
 set ::edge_strip 20.0                     ;# halo plus 14 um of rows, or the row cutter drops them

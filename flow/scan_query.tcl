@@ -84,10 +84,12 @@ proc loaded_from_port {inst} {
 # CHAIN TRACE
 # From scan_in[chain] to scan_out[chain] through scan flops, lockup latches,
 # and the buffers and inverters that repair put in. Returns the flops in
-# order and the first fault found.
+# order and the first fault found. Repair can hang a scan input ten or more
+# inverters deep in the tree of a busy flop output, so the search goes 16
+# levels down.
 proc chain_successor {net} {
   set frontier [list [list $net 0]]
-  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
     set next {}
     foreach entry $frontier {
       lassign $entry current inverted

@@ -37,7 +37,7 @@ proc box_um {inst} {
 # Side of port 0's write data (din0) and of port 0's control (csb0).
 set sides {
   dl_rx {0 S E} coef {0 N E} fft_a {0 S E} dl_ref {0 N E}
-  hist0 {1 E S} hist1 {1 E S} hist2 {1 E S} hist3 {1 E S} ovl {1 W S}
+  hist0 {1 E S} hist1 {1 E S} hist2 {1 E S} hist3 {1 E S} ovl {1 E S}
   taps0 {1 W N} taps1 {1 W N} taps2 {1 W N} taps3 {1 W N} fft_s {1 W N}
 }
 set problems {}
@@ -87,7 +87,7 @@ foreach column $columns {
   lassign $column north south
   lassign [box_um [dict get $srams $north]] nx0 ny0 nx1 ny1
   lassign [box_um [dict get $srams $south]] sx0 sy0 sx1 sy1
-  set wanted [expr {$index == 2 ? $::register_gap : $::column_gap}]
+  set wanted [expr {$index == 2 ? $::register_gap : $index == 4 ? $::synthesis_gap : $::column_gap}]
   if {abs($nx0 - $previous_east - $wanted) > 0.01} {
     lappend problems "gap west of $north is [expr {$nx0 - $previous_east}] um, $wanted wanted"
   }
