@@ -52,3 +52,23 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE
+# The repair that follows the tree runs in POST_CTS_TCL, after the SDC is
+# read again. SDC_FILE is gone by then, so the path travels under a name of
+# its own.
+export PRE_CTS_TCL = $(HOOK_DIR)/cts.tcl
+export POST_CTS_TCL = $(HOOK_DIR)/post_cts.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is repaired with 0.15 ns in hand, because the flow's extraction reads
+# the worst hold about 35 ps better than sign-off does.
+export HOLD_SLACK_MARGIN = 0.15
+
+# GLOBAL ROUTE
+# Antennas are repaired in POST_GLOBAL_ROUTE_TCL, with a margin, in place of
+# the flow's own repair.
+export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/antennas.tcl
+export SKIP_ANTENNA_REPAIR = 1

@@ -6,6 +6,8 @@ NUM_CORES ?= 8
 LAYOUT_CHECK_EXE ?= openroad
 
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/sky130hd/longyan_ec/base
+LAYOUT_FINAL_DEF := $(LAYOUT_DIR)/longyan_ec.final.def
+LAYOUT_GDS := $(LAYOUT_DIR)/longyan_ec.gds
 LAYOUT_VIEWS := $(LAYOUT_DIR)/views
 LAYOUT_SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 LAYOUT_SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -24,8 +26,10 @@ LAYOUT_WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(if $(OPENROAD_EXE),$(OPENROAD_E
 LAYOUT_FLOORPLAN_INPUTS := $(LAYOUT_CONFIG) $(LAYOUT_SDC) \
   $(addprefix $(CURDIR)/flow/,floorplan_targets.tcl sram_query.tcl floorplan.tcl tapcell.tcl pdn.tcl scan_swap.tcl fastroute.tcl)
 LAYOUT_PLACE_INPUTS := $(addprefix $(CURDIR)/flow/,sram_cells.tcl scan_query.tcl sram_neighbours.tcl scan_stitch.tcl pins.tcl release.tcl)
+LAYOUT_CTS_INPUTS := $(addprefix $(CURDIR)/flow/,sram_query.tcl cts.tcl post_cts.tcl)
+LAYOUT_GRT_INPUTS := $(addprefix $(CURDIR)/flow/,global_route.tcl antennas.tcl)
 
-.PHONY: floorplan place picture check-floorplan util
+.PHONY: floorplan place cts grt route finish picture routed-picture check-floorplan util clock-latency
 
 # SRAM VIEWS
 # Antenna gate area on every SRAM input, so that the router protects the nets
@@ -56,6 +60,9 @@ $(LAYOUT_DIR)/%.inputs: FORCE
 
 LAYOUT_INPUTS_floorplan = $(LAYOUT_NETLIST) $(LAYOUT_FLOORPLAN_INPUTS)
 LAYOUT_INPUTS_place = $(LAYOUT_PLACE_INPUTS)
+LAYOUT_INPUTS_cts = $(LAYOUT_CTS_INPUTS)
+LAYOUT_INPUTS_grt = $(LAYOUT_GRT_INPUTS)
+LAYOUT_INPUTS_finish = $(CURDIR)/scripts/gds_pins.py
 
 FORCE:
 
@@ -76,6 +83,47 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_DIR)/p
 	$(call LAYOUT_WRITE_DEF,$@,$(LAYOUT_RESULTS)/3_place.def)
 
 place: $(LAYOUT_RESULTS)/3_place.odb
+
+# CLOCK TREE
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_DIR)/cts.inputs
+	$(LAYOUT_ORFS) do-cts
+	$(call LAYOUT_WRITE_DEF,$@,$(LAYOUT_RESULTS)/4_cts.def)
+
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+
+# GLOBAL ROUTE
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_DIR)/grt.inputs
+	$(LAYOUT_ORFS) do-5_1_grt
+	$(call LAYOUT_WRITE_DEF,$@,$(LAYOUT_RESULTS)/5_1_grt.def)
+
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+
+# DETAILED ROUTE AND FILL
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+	$(LAYOUT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call LAYOUT_WRITE_DEF,$@,$(LAYOUT_RESULTS)/5_route.def)
+
+route: $(LAYOUT_RESULTS)/5_route.odb
+
+# FINISH
+# Final reports at both corners, the final DEF, netlist and GDS. The GDS that
+# sign-off reads has the top's pins on the drawing datatype too.
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb
+	$(LAYOUT_ORFS) do-finish do-gds
+
+$(LAYOUT_FINAL_DEF): $(LAYOUT_RESULTS)/6_final.gds
+	cp $(LAYOUT_RESULTS)/6_final.def $@
+
+$(LAYOUT_GDS): $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/finish.inputs
+	klayout -zz -rd source=$< -rd target=$@ -r $(CURDIR)/scripts/gds_pins.py
+
+$(LAYOUT_DIR)/routed.png: $(LAYOUT_FINAL_DEF) $(CURDIR)/flow/routed_picture.tcl
+	LAYOUT_DEF=$(LAYOUT_FINAL_DEF) LAYOUT_PNG=$@ \
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" QT_QPA_PLATFORM=offscreen $(LAYOUT_CHECK_EXE) -no_init -exit $(CURDIR)/flow/routed_picture.tcl
+
+finish: $(LAYOUT_FINAL_DEF) $(LAYOUT_GDS)
+
+routed-picture: $(LAYOUT_DIR)/routed.png
 
 # PICTURE
 $(LAYOUT_DIR)/placed.png: $(LAYOUT_RESULTS)/3_place.odb $(CURDIR)/flow/picture.tcl
@@ -100,5 +148,37 @@ check-floorplan: $(LAYOUT_SRAM_VIEWS)
 	$(LAYOUT_CHECK_ENV) LAYOUT_DEF=$(LAYOUT_PLACED_DEF) \
 	  $(LAYOUT_CHECK_EXE) -no_init -exit $(CURDIR)/scripts/check_floorplan.tcl; placed=$$?; \
 	test $$start -eq 0 -a $$placed -eq 0
+
+# CLOCK LATENCY
+# Insertion delay and its spread at the registers and SRAM clock pins, in
+# each mode and corner. It reads the final DEF once that exists, and the
+# tree's DEF with placement estimates before.
+LAYOUT_CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+LAYOUT_LIBS_slow = $(LAYOUT_CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(foreach m,$(LAYOUT_SRAM_MASTERS),$(LAYOUT_VIEWS)/$(m)_TT_1p8V_25C.lib)
+LAYOUT_LIBS_fast = $(LAYOUT_CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  $(foreach m,$(LAYOUT_SRAM_MASTERS),$(LAYOUT_VIEWS)/fast/$(m)_TT_1p8V_25C.lib)
+LAYOUT_LATENCY_DEF ?= $(firstword $(wildcard $(LAYOUT_FINAL_DEF)) $(LAYOUT_RESULTS)/4_cts.def)
+LAYOUT_LATENCY_ROUTED = $(filter $(LAYOUT_FINAL_DEF),$(LAYOUT_LATENCY_DEF))
+
+# Extraction takes the kit's rules from its Calibre deck, maximum at the slow
+# corner and minimum at the fast one, as sign-off does.
+LAYOUT_RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+LAYOUT_RCX_slow = $(if $(LAYOUT_LATENCY_ROUTED),$(LAYOUT_RCX_DIR)/rules.openrcx.sky130A.max.calibre)
+LAYOUT_RCX_fast = $(if $(LAYOUT_LATENCY_ROUTED),$(LAYOUT_RCX_DIR)/rules.openrcx.sky130A.min.calibre)
+
+clock-latency: $(LAYOUT_SRAM_VIEWS)
+	@printf '%-7s %-6s %-6s %-5s %-4s %-9s %6s %8s %8s %8s %8s  %s\n' '' mode corner clock edge pins count min mean max spread parasitics
+	@for mode in func shift; do for corner in slow fast; do \
+	  case $$corner in \
+	    slow) libs="$(LAYOUT_LIBS_slow)"; rules="$(LAYOUT_RCX_slow)";; \
+	    fast) libs="$(LAYOUT_LIBS_fast)"; rules="$(LAYOUT_RCX_fast)";; \
+	  esac; \
+	  out=$$(LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_LIBS="$$libs" LAYOUT_DEF=$(LAYOUT_LATENCY_DEF) \
+	    LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_RCX_RULES="$$rules" LAYOUT_SPEF=$(LAYOUT_DIR)/latency_$$corner.spef \
+	    SIGNOFF_MODE=$$mode LAYOUT_CORNER=$$corner \
+	    $(LAYOUT_CHECK_EXE) -no_init -exit $(CURDIR)/scripts/clock_latency.tcl 2>&1); status=$$?; \
+	  printf '%s\n' "$$out" | grep -E '^(LATENCY|PIN|Error)'; \
+	  test $$status -eq 0 || exit 1; done; done
 
 CLEAN_DIRS += $(LAYOUT_DIR)

@@ -1,0 +1,6 @@
+# ANTENNAS
+# Repaired on the global routes with a margin below the kit's ratios, since
+# the detailed routes come out longer than their guides.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -1,0 +1,24 @@
+source $::env(HOOK_DIR)/sram_query.tcl
+
+# TIE CELL PADDING
+# conb_1 beside some cells (o21ai_0, and3_1) breaks the kit's npc.2 rule, so
+# it keeps one free site on each side through every legalization.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# SRAM CLOCK PINS
+# The tree builder drives macros from a tree of their own near the root,
+# which clocked the SRAMs over 2 ns ahead of the flops around them. Their
+# clock pins come off before the tree is built, and post_cts.tcl hangs them
+# on the register tree of the same clock gate.
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![is_sram $inst]} {
+    continue
+  }
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    lappend ::sram_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "SRAM clocks: [llength $::sram_clock_pins] pins taken off the clock nets"
