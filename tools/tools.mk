@@ -75,6 +75,10 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256 | $(SRAM_LIBS)
 	@grep 'Verdict' $(EQ_DIR)/eqcheck.log
 	touch $@
 
+# FOUR-STATE SIMULATION (Poppy)
+
+# Every variable starts at X, and an $error makes the run exit 1.
+XPROP_SIM = poppy sim --top $(XPROP_TOP) --timescale 1ns/1ps $(XPROP_FILES)
 
 # LAYOUT (laypnr)
 
