@@ -76,6 +76,22 @@ bench:
 model-check:
 	python3 model/test_model.py
 
+# The kit's SRAM models print every access, so the four-state check runs
+# copies with the messages turned off.
+XPROP_DIR = $(BUILD)/xprop
+XPROP_TOP = xprop_tb
+XPROP_MODELS = $(foreach master,$(SRAM_MASTERS),$(XPROP_DIR)/$(master).v)
+XPROP_FILES = $(RTL) $(XPROP_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v tests/xprop/xprop_tb.sv
+
+$(XPROP_MODELS): $(XPROP_DIR)/%.v: $(SRAM_KIT)/verilog/%.v
+	mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
+
+.PHONY: xprop
+xprop: $(XPROP_MODELS)
+	$(XPROP_SIM) > $(XPROP_DIR)/xprop.log 2>&1 || { grep -v warning $(XPROP_DIR)/xprop.log | tail -n 20; exit 1; }
+	@grep XPROP $(XPROP_DIR)/xprop.log
+
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
