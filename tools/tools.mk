@@ -80,6 +80,13 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256 | $(SRAM_LIBS)
 # Every variable starts at X, and an $error makes the run exit 1.
 XPROP_SIM = poppy sim --top $(XPROP_TOP) --timescale 1ns/1ps $(XPROP_FILES)
 
+# SCAN SHIFT SIMULATION (Poppy)
+
+# The routed netlist runs on the kit's functional cell models without timing.
+SCAN_THREADS ?= 4
+SCAN_SIM = poppy sim --top $(SCAN_TOP) --timescale 1ns/1ps --threads $(SCAN_THREADS) \
+    -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(SCAN_FILES)
+
 # LAYOUT (laypnr)
 
 # The stock flow runs every layout stage with laypnr in place of openroad.
