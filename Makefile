@@ -92,6 +92,28 @@ xprop: $(XPROP_MODELS)
 	$(XPROP_SIM) > $(XPROP_DIR)/xprop.log 2>&1 || { grep -v warning $(XPROP_DIR)/xprop.log | tail -n 20; exit 1; }
 	@grep XPROP $(XPROP_DIR)/xprop.log
 
+# SCAN SHIFT
+# Shift mode through every chain of the routed netlist. The lengths that
+# placement stitched come from its logs, where they lie beside the netlist.
+SCAN_DIR = $(BUILD)/scan
+SCAN_TOP = scan_shift_tb
+SCAN_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
+SCAN_SEED ?= 1
+SCAN_LOGS = $(wildcard $(subst /results/,/logs/,$(dir $(abspath $(SCAN_NETLIST))))*.log)
+SCAN_LENGTHS = $(if $(SCAN_LOGS),$(shell sed -n 's/^Scan: chain \([0-9]*\) has \([0-9]*\) flops$$/+layout_length\1=\2/p' $(SCAN_LOGS)))
+CELL_VERILOG_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SCAN_FILES = $(CELL_VERILOG_DIR)/primitives.v $(CELL_VERILOG_DIR)/sky130_fd_sc_hd.v \
+    $(SCAN_NETLIST) $(wildcard tests/scan/*.sv)
+
+# The routed netlist is written with the final DEF.
+$(LAYOUT_RESULTS)/6_final.v: $(LAYOUT_FINAL_DEF) ;
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_DIR)
+	$(SCAN_SIM) +seed=$(SCAN_SEED) $(SCAN_LENGTHS) > $(SCAN_DIR)/scan_shift.log 2>&1 || { grep -v warning $(SCAN_DIR)/scan_shift.log | tail -n 20; exit 1; }
+	@grep SCAN $(SCAN_DIR)/scan_shift.log
+
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
