@@ -67,7 +67,7 @@ include flow/flow.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= $(BUILD)/signoff-runs
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 # Each signoff run gets a folder of its own, because a run empties it.
 bench:
