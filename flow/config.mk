@@ -63,7 +63,7 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Hold is repaired with 0.15 ns in hand, because the flow's extraction reads
-# the worst hold about 35 ps better than sign-off does.
+# the worst hold 35 to 50 ps better than sign-off does.
 export HOLD_SLACK_MARGIN = 0.15
 
 # GLOBAL ROUTE

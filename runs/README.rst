@@ -7,3 +7,11 @@ Each run that decided something has a short record here.
 
 - ``01-first-placement.rst``: first synthesis and placement at full size
 - ``02-compact-floorplan.rst``: a compact floorplan for 56%, not adopted
+- ``10-cts-sram-aclk.rst``: the clock tree, with the SRAM clock pins and
+  aclk matched to the register tree
+- ``11-grt-sram-gaps.rst``: global-route overflow at the SRAM gaps, and the
+  wider gap west of ovl
+- ``12-route-clock-slew.rst``: the first routed layout, and the clock pin
+  slew that the SRAM pins caused on a leaf
+- ``13-route-final.rst``: the routed layout, timing in both modes at three
+  corners, clock latency and routing figures

@@ -1,3 +1,7 @@
 run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 01,2026-12-23,place,-0.09,-0.33,,43,,935237,ea94a6e
 02,2026-12-23,place (trial),-1.04,-135.5,,20197,,935237,ea94a6e
+10,2026-12-23,cts,0.187,0,0.150,,,975255,06cf715
+11,2026-12-23,grt,0.239,0,0.150,41,,,d1f26b8
+12,2026-12-23,route,0.246,0,0.088,41,0,,d1f26b8
+13,2026-12-23,route,0.248,0,0.082,38,0,1000806,06cf715
