@@ -11,9 +11,9 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Extracted on a routed layout, estimated from placement before that.
+# Extracted on a routed layout, estimated from placement before that. The
+# timer sees the extracted wires only once they are read back as SPEF.
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-# The timer sees the extracted wires only once they are read back as SPEF.
 if {[info exists ::env(LAYOUT_RCX_RULES)] && $::env(LAYOUT_RCX_RULES) ne ""} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(LAYOUT_RCX_RULES)
@@ -49,6 +49,15 @@ proc spread {values} {
     [format %.3f $high] [format %.3f [expr {$high - $low}]]]
 }
 
+proc report_row {mode corner clock edge kind values parasitics} {
+  if {[llength $values] > 0} {
+    puts [format "LATENCY %-6s %-6s %-5s %-4s %-9s %6s %8s %8s %8s %8s  %s" \
+      $mode $corner $clock $edge $kind {*}[spread $values] $parasitics]
+  }
+}
+
+# The SRAM clock pins show up under both edges, since their read data
+# leaves after the falling one. They are listed once, by the rising edge.
 set ::pins {}
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(LAYOUT_CORNER)
@@ -59,11 +68,10 @@ foreach clock [get_clocks *] {
   foreach edge {rise fall} {
     set origin [expr {$edge eq "rise" ? $rise_time : $fall_time}]
     set registers {}
-    set macros {}
     foreach pin [all_registers -clock_pins -${edge}_clock $clock] {
       set cell [get_cells -of_objects $pin]
       if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
-        if {$edge eq "rise" || [lsearch -exact $macro_pins $pin] < 0} {
+        if {[lsearch -exact $macro_pins $pin] < 0} {
           lappend macro_pins $pin
         }
         continue
@@ -74,27 +82,22 @@ foreach clock [get_clocks *] {
         lappend ::pins [list $value $mode $corner $name $edge [get_full_name $pin]]
       }
     }
-    if {$edge eq "fall"} {
-      foreach pin $macro_pins {
-        set value [latency $pin rise $rise_time]
-        if {$value ne ""} {
-          lappend macros $value
-          lappend ::pins [list $value $mode $corner $name macro [get_full_name $pin]]
-        }
-      }
-    }
-    foreach {kind values} [list registers $registers macros $macros] {
-      if {[llength $values] == 0} {
-        continue
-      }
-      puts [format "LATENCY %-6s %-6s %-5s %-4s %-9s %6s %8s %8s %8s %8s  %s" \
-        $mode $corner $name [expr {$kind eq "macros" ? "rise" : $edge}] $kind {*}[spread $values] $parasitics]
+    report_row $mode $corner $name $edge registers $registers $parasitics
+  }
+
+  set macros {}
+  foreach pin $macro_pins {
+    set value [latency $pin rise $rise_time]
+    if {$value ne ""} {
+      lappend macros $value
+      lappend ::pins [list $value $mode $corner $name macro [get_full_name $pin]]
     }
   }
+  report_row $mode $corner $name rise macros $macros $parasitics
 }
 
 # EXTREMES
-# The earliest and latest pins of each group, when asked for.
+# The earliest and latest pins over all groups, when asked for.
 if {[info exists ::env(LAYOUT_CLOCK_PINS)] && $::env(LAYOUT_CLOCK_PINS) > 0} {
   set count $::env(LAYOUT_CLOCK_PINS)
   set sorted [lsort -real -index 0 $::pins]
