@@ -128,13 +128,24 @@ own-checks: place
 	cat $(SIGNOFF_OUT)/floorplan.log
 	python3 scripts/own_checks.py --expect "$(FLOORPLAN_CHECKS)" signoff/pending $(SIGNOFF_OUT)/floorplan.log
 
-# CONTINUOUS INTEGRATION
-# The model, the testbench under signoff, synthesis and its equivalence, the
-# layout as far as it goes, the early sign-off of the placed design and our
-# own floorplan and scan checks.
-ci: model-check bench synth eqcheck place early own-checks
+# LAYOUT CHECKS
+# The routed design against sign-off's layout and timing groups: an illegal
+# macro, an open supply, an unrouted net, a router violation, negative slack,
+# an unconstrained endpoint or a constraint that matches nothing fails here
+# unless signoff/pending lists it.
+LAYOUT_CHECKS ?= placement,macros,grid,routing,slack,sdc,constrained,exceptions
 
-.PHONY: bench model-check early own-checks ci
+layout-checks: finish
+	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout
+
+# CONTINUOUS INTEGRATION
+# The model, the testbench and mutants under signoff, synthesis and its
+# equivalence, the layout through detailed routing with its checks, the
+# early sign-off of the placed design, the scan shift through every chain,
+# the four-state reset check and our own floorplan and scan checks.
+ci: model-check bench synth eqcheck early own-checks layout-checks scan-shift xprop
+
+.PHONY: bench model-check early own-checks layout-checks ci
 
 # CLEAN
 
