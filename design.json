@@ -68,6 +68,7 @@
       "+test=reset_clk",
       "+test=reset_axi",
       "+test=reset_both +seed=7",
+      "+test=reset_both +seed=2",
       "+test=regs",
       "+test=clear"
     ]

@@ -1093,6 +1093,22 @@ module tb_longyan_ec;
     expect_reg(STATUS, 0);
     expect_reg(CTRL, 0);
     write_reg(COEF, 32'h0000_0001);
+
+    // scan mode bypasses the rst_n synchronizer, so the clk domain follows the pin
+    write_reg(MU, 32'h0000_1357);
+    scan_mode = 1'b1;
+    fork
+      pulse_rst_n(8);
+      begin
+        clk_wait(2);
+        read_reg(MU, data, SLVERR);
+      end
+    join
+    clk_wait(4);
+    expect_reg(MU, 0);
+    expect_reg(DELTA, DELTA_RESET);
+    scan_mode = 1'b0;
+    wait_clear_done(rst_rise_cycle, rst_rise_cycle + 4, 1'b0);
   endtask
 
   task automatic run_clear();
@@ -1151,6 +1167,7 @@ module tb_longyan_ec;
 
   task automatic run_reset_clk();
     logic [31:0] data;
+    int refused;
 
     bring_up("workload");
     start_vectors(case_outputs);
@@ -1205,6 +1222,40 @@ module tb_longyan_ec;
       axi_now = 1'b1;
       read_after_rst_n(STATUS, CLEARING);
     end
+    wait_clear_done(rst_rise_cycle, rst_rise_cycle + 4, 1'b0);
+    expect_reset_values();
+
+    // rst_n in each clk cycle of a MU read: SLVERR with zero data, or OKAY with the value from before
+    refused = 0;
+    for (int k = 0; k < 12; k++) begin
+      logic [1:0] response;
+      bit answered;
+      write_reg(MU, 32'h0000_0555);
+      aclk_drive();
+      axi_now = 1'b1;
+      strict_ready = 1'b0;
+      fork
+        begin
+          axi_read(MU, data, response, answered);
+          if (!answered) fail($sformatf("MU read with rst_n %0d cycles in got no response", k));
+          else if (response === SLVERR) begin
+            refused++;
+            if (data !== 32'd0)
+              fail($sformatf("MU read with rst_n %0d cycles in answered SLVERR with data %08h", k, data));
+          end else if (response !== OKAY)
+            fail($sformatf("MU read with rst_n %0d cycles in answered %s", k, response_name(response)));
+          else if (data !== 32'h0000_0555)
+            fail($sformatf("MU read with rst_n %0d cycles in answered OKAY with %08h", k, data));
+        end
+        begin
+          #(k * period_ns + 0.5);
+          pulse_rst_n(4, 1'b1);
+        end
+      join
+      strict_ready = 1'b1;
+      clk_wait(12);
+    end
+    $display("rst_n during a MU read: %0d of 12 reads refused with SLVERR", refused);
     wait_clear_done(rst_rise_cycle, rst_rise_cycle + 4, 1'b0);
     expect_reset_values();
 
