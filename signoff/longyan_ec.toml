@@ -61,3 +61,17 @@ output_pct = [0.0, 25.0]
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
 reason = "the SRAM views limit address and mask slew to 0.04 ns, which no sky130hd cell meets at ss; strong drivers sit beside the pins and the flow repairs to 0.15 ns"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "ec_r4_butterfly"
+text = ["6'd17: twiddle", "6'd19: twiddle", "6'd23: twiddle", "6'd25: twiddle", "6'd29: twiddle",
+        "6'd31: twiddle", "6'd32: twiddle", "6'd34: twiddle", "6'd35: twiddle", "6'd37: twiddle",
+        "6'd38: twiddle", "6'd40: twiddle", "6'd41: twiddle", "6'd43: twiddle", "6'd44: twiddle",
+        "default: twiddle"]
+reason = "the twiddle index is q times a base of 0 to 15 for q = 0 to 3 and never takes these values, which the table holds only to run from 0 to 45 like the specification's C and S"
+
+[[coverage.exclude]]
+module = "ec_regs_axi"
+text = ["s_axi_rresp <= rsp_error"]
+reason = "a read never sets rsp_error, which only CTRL and COEF writes raise, so a read taken by the clk side is always answered OKAY"
