@@ -105,6 +105,9 @@ proc chain_successor {net} {
         if {$pin eq "D" && [string match *dlxtn* [[$inst getMaster] getName]]} {
           return [list lockup $inst $inverted]
         }
+        if {$pin eq "A" && [string match scan_out_gate_* [$inst getName]]} {
+          lappend next [list [[$inst findITerm X] getNet] $inverted]
+        }
       }
       foreach bterm [$current getBTerms] {
         if {[string match scan_out* [$bterm getName]]} {

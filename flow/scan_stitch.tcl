@@ -194,6 +194,9 @@ proc remove_dangling {block net} {
   }
 }
 
+set scan_out_master [$db findMaster sky130_fd_sc_hd__and2_4]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -227,9 +230,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
+  # The chain's end leaves through an AND with scan_mode, so that scan_out
+  # stays low in operation as the interface specifies.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tied [$scan_out getNet]
-  $scan_out connect $previous_net
+  set gate [odb::dbInst_create $block $scan_out_master "scan_out_gate_$chain"]
+  lassign [[lindex $previous 1] getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $scan_mode_net
+  set gated_net [new_net $block "scan_out_gate_${chain}_x"]
+  [$gate findITerm X] connect $gated_net
+  $scan_out connect $gated_net
   if {$tied ne "NULL"} {
     remove_dangling $block $tied
   }
