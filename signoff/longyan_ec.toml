@@ -21,11 +21,15 @@ sdc = ["constraints/longyan_ec.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # MACROS
+# The run-time LEF copies carry antenna gate areas on the SRAM inputs, which
+# the kit's LEF lacks, so that the antenna check covers the nets into them.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # CROSSINGS
 [[crossing]]
