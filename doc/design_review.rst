@@ -165,8 +165,8 @@ Second reading of the plan
      - bench runs ``clear`` and ``regs``
    * - DR-18
      - The plan's outline rested on 1.1 to 1.2 mm2 of cells; synthesis
-       gives 0.935 mm2 after the scan swap, and the column minimum fixes a
-       6.45 mm2 outline, so the starting utilization is 36.8%.
+       gives 0.932 mm2 after the scan swap, and the column minimum fixes a
+       6.53 mm2 outline, so the starting utilization is 35.5%.
      - serious
      - None found: a compact arrangement at 56% overflowed global routing
        by 20,197 tracks (run 02). The miss stays open with its figure.

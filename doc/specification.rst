@@ -556,20 +556,21 @@ east edge.
      - 416.54 um
      - a turned 512x32
    * - Columns and gaps
-     - 5 x 416.54 + 40 + 40 + 100 + 40 + 40 um
+     - 5 x 416.54 + 40 + 40 + 100 + 40 + 60 um
      - 40 um gaps for the data pins, capture flops and pin drivers; 100 um
-       between lanes 1 and 2 for the register port
+       between lanes 1 and 2 for the register port; 60 um west of ovl,
+       whose read data and hist3's data both face that gap
    * - West block
      - 683.1 um plus a 30 um strip and a 40 um gap
      - an unturned 512x32
    * - Core width
-     - 3095.8 um
+     - 3116.04 um
      - the sum, with a 40 um strip east of the last column
    * - Die
-     - 3106.84 x 2075.36 um (6.45 mm2)
+     - 3127.08 x 2088.96 um (6.53 mm2)
      - 3:2 on that width, inside the 7 mm2 of the die plan
    * - Band
-     - 648.6 um tall
+     - about 662 um tall
      - the die height less two turned rows and their strips
    * - North and south strips
      - 26.7 and 23.0 um
@@ -582,11 +583,11 @@ east edge.
      - 0.8 um above a multiple of 6.9 um
      - aligns the macro pins with the routing grid
    * - Starting utilization
-     - 36.8% (0.935 mm2 of cells over 2.54 mm2)
+     - 35.5% (0.932 mm2 of cells over 2.62 mm2)
      - measured by ``make util``; the target of 56% is open, see below
 
-The column minimum fixes the outline, and at 3:2 it gives 2.54 mm2 of free
-core for 0.935 mm2 of cells. The plan expected 1.1 to 1.2 mm2 of cells, so
+The column minimum fixes the outline, and at 3:2 it gives 2.62 mm2 of free
+core for 0.932 mm2 of cells. The plan expected 1.1 to 1.2 mm2 of cells, so
 56% is not reached. A compact arrangement at 56% (six columns with coef and
 fft_a in the band) left 20,197 tracks of global-route overflow and -1.04 ns
 of setup slack after placement, so we keep this one and carry the miss.
@@ -609,12 +610,26 @@ bar of each net of each turned macro (the builder drops straps closer than
 about 5 um, and the two nets' bars are 3.4 um apart); the macro's own ring
 joins the bars of a net. Each SRAM is taken at 4 mW for IR analysis.
 
+Clock tree
+----------
+
+clk enters on the west edge and aclk on the north edge, and each gets its
+own tree below the engines' clock gates. The tree builder would give the
+SRAMs a tree of their own near the root, about 2 ns ahead of the flops
+around them, so their clock pins are taken off before the tree is built
+and each is then driven by a copy of the nearest leaf driver of its gate's
+tree. aclk's 180 registers would see about 2 ns less latency than clk's
+13,000, which costs hold delay on every crossing, so buffers at the aclk
+port bring its mean latency within 0.1 ns of clk's. The SDC is read again
+on the built tree before timing is repaired at both corners.
+
 Scan
 ----
 
 Every flop is swapped for its scan twin after the floorplan, and ten chains
 are stitched by location after global placement, 1310 or 1311 flops each.
-The aclk flops sit in the middle of chains between two lockup latches
+The aclk flops sit in the middle of chain 9 between two lockup latches
 (dlxtn), so every chain starts and ends on clk, and no chain ends on a
-reset synchronizer's first stage. scan_en reaches the flops and the clock
+reset synchronizer's first stage. Each chain leaves through an AND with
+scan_mode, so scan_out stays low in operation. scan_en reaches the flops and the clock
 gates' test enables through a buffer tree.
