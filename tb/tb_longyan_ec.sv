@@ -1163,6 +1163,24 @@ module tb_longyan_ec;
     wait_output(602);
     check_compared(600, "after the clear");
     expect_counts(0, 0, 0, 0);
+
+    // disable, reload the prototype and enable with no clear command: the
+    // enable's own clearing pass must leave no partial sum or history behind
+    disable_canceller();
+    stream = QUIET;
+    clk_wait(300);
+    load_coefficients(0, COEF_WORDS - 1);
+    begin
+      longint offered;
+      longint answered_at;
+      offered = cycle;
+      write_reg(CTRL, ENABLE);
+      answered_at = cycle;
+      wait_clear_done(offered, answered_at, 1'b1);
+    end
+    start_vectors(300);
+    wait_output(302);
+    check_compared(300, "after a restart without a clear command");
   endtask
 
   task automatic run_reset_clk();
@@ -1282,7 +1300,9 @@ module tb_longyan_ec;
     expect_reset_values();
     stream = QUIET;
     program_settings();
-    load_coefficients(0, COEF_WORDS - 1);
+
+    // no reload: the prototype must come through an rst_n that fell while
+    // the analysis engine was reading it
     enable_canceller();
     start_vectors(300);
     wait_output(302);
@@ -1324,6 +1344,10 @@ module tb_longyan_ec;
     expect_reg(DELTA, case_delta);
     expect_reg(ID, ID_VALUE);
     expect_reg(STATUS, ENABLED | RUNNING);
+
+    // the register port still sees the canceller enabled, so a coefficient
+    // write is refused and the running filter bank keeps its prototype
+    write_reg(COEF, 32'h1234_5678, SLVERR);
     wait_output(case_outputs + 2);
     check_compared(case_outputs, "through aresetn");
     expect_counts(0, 0, 0, 0);
