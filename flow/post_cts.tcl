@@ -82,7 +82,7 @@ foreach entry $::sram_clock_pins {
   lassign $best driver distance
   set name "sram_clock_[regsub -all {[^A-Za-z0-9]+} "${inst_name}_$pin" _]"
   set copy [odb::dbInst_create $block [$driver getMaster] $name]
-  set branch [odb::dbNet_create $block $name]
+  set branch [odb::dbNet_create $block "${name}_net"]
   $branch setSigType CLOCK
   [signal_iterm $copy 0] connect [[signal_iterm $driver 0] getNet]
   [signal_iterm $copy 1] connect $branch

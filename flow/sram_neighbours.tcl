@@ -109,7 +109,7 @@ proc split_net {sram iterms} {
   set first [lindex $iterms 0]
   set name "sram_drive_[regsub -all {[^A-Za-z0-9]+} "[$sram getName]_[[$first getMTerm] getName]" _]"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::pin_buffer] $name]
-  set branch [odb::dbNet_create $block $name]
+  set branch [odb::dbNet_create $block "${name}_net"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $branch
   foreach iterm $iterms {
