@@ -79,3 +79,14 @@ reason = "the twiddle index is q times a base of 0 to 15 for q = 0 to 3 and neve
 module = "ec_regs_axi"
 text = ["s_axi_rresp <= rsp_error"]
 reason = "a read never sets rsp_error, which only CTRL and COEF writes raise, so a read taken by the clk side is always answered OKAY"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the clk and aclk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "byte offset within a 32-bit register, which the interface ignores"
