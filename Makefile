@@ -138,12 +138,31 @@ LAYOUT_CHECKS ?= placement,macros,grid,routing,slack,sdc,constrained,exceptions
 layout-checks: finish
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout
 
+# DESIGN REVIEW RUNS
+# Measured slew at every SRAM address and mask pin of the routed design at
+# ss, against the 0.15 ns that the layout repairs to, and the count of the
+# cells that the kit update bans.
+SRAM_SLEW_LIMIT ?= 0.15
+SRAM_SLEW_LIBS = $(SLOW_LIB) $(foreach master,$(SRAM_MASTERS),$(LAYOUT_VIEWS)/$(master)_TT_1p8V_25C.lib)
+
+sram-slew: finish
+	mkdir -p $(SIGNOFF_OUT)
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" SLEW_LIBS="$(SRAM_SLEW_LIBS)" LAYOUT_DEF=$(LAYOUT_FINAL_DEF) \
+	  LAYOUT_SPEF=$(LAYOUT_RESULTS)/6_final.spef LAYOUT_SDC=$(SDC) SLEW_LIMIT_NS=$(SRAM_SLEW_LIMIT) \
+	  $(LAYOUT_CHECK_EXE) -no_init -exit scripts/sram_pin_slew.tcl > $(SIGNOFF_OUT)/sram_slew.log 2>&1; \
+	  status=$$?; grep -E '^(SRAM|PASS|FAIL|  )' $(SIGNOFF_OUT)/sram_slew.log; exit $$status
+
+banned-cells: finish
+	python3 scripts/banned_cells.py $(LAYOUT_FINAL_DEF)
+
+.PHONY: sram-slew banned-cells
+
 # CONTINUOUS INTEGRATION
 # The model, the testbench and mutants under signoff, synthesis and its
 # equivalence, the layout through detailed routing with its checks, the
 # early sign-off of the placed design, the scan shift through every chain,
 # the four-state reset check and our own floorplan and scan checks.
-ci: model-check bench synth eqcheck early own-checks layout-checks scan-shift xprop
+ci: model-check bench synth eqcheck early own-checks layout-checks scan-shift xprop sram-slew
 
 .PHONY: bench model-check early own-checks layout-checks ci
 
