@@ -152,5 +152,45 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # REPAIR
 estimate_parasitics -placement
 repair_timing_helper
+
+# PORT BUFFERS
+# Every switching port meets a buffer of its own. Repair can take the input
+# buffers off ports that feed a single flop, and the scan outputs leave
+# through their scan_mode gates, so both get one back here.
+proc port_needs_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set others [expr {[llength [$net getBTerms]] - 1}]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    return 0
+  }
+  if {$others > 0 || [llength $iterms] != 1} {
+    return 1
+  }
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  return [expr {![regexp {__(clk)?buf_[0-9]+$} [$master getName]]}]
+}
+
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name in {clk aclk} || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![port_needs_buffer $bterm]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found port_x port_y
+  set label [regsub -all {[^A-Za-z0-9]+} $name _]
+  lappend port_buffers [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 \
+    -net [get_nets -of_objects [get_ports $name]] \
+    -location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}]] \
+    -buffer_name port_buffer_$label -net_name port_buffer_${label}_net]
+}
+puts "Port buffers: [llength $port_buffers] added"
+
 detailed_placement
 check_placement -verbose
