@@ -289,7 +289,10 @@ module tb_longyan_ec;
     longint offset;
     int p;
 
-    if (scan_out !== 10'd0) fail($sformatf("scan_out %03h in operation", scan_out));
+    // In test mode the chains' ends reach scan_out, which is then no output
+    // of the canceller.
+    if (scan_mode === 1'b0 && scan_out !== 10'd0)
+      fail($sformatf("scan_out %03h in operation", scan_out));
     offset = cycle - grid_cycle - FIRST_OUTPUT;
     if (tx_valid === 1'b1) begin
       if (!mon_run) fail($sformatf("tx_valid with no output due (tx_data %08h)", tx_data));
