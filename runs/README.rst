@@ -15,3 +15,5 @@ Each run that decided something has a short record here.
   slew that the SRAM pins caused on a leaf
 - ``13-route-final.rst``: the routed layout, timing in both modes at three
   corners, clock latency and routing figures
+- ``14-first-signoff.rst``: the first whole sign-off, its three failures
+  and their fixes

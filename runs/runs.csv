@@ -5,3 +5,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 11,2026-12-23,grt,0.239,0,0.150,41,,,d1f26b8
 12,2026-12-23,route,0.246,0,0.088,41,0,,d1f26b8
 13,2026-12-23,route,0.248,0,0.082,38,0,1000806,06cf715
+14,2026-12-24,signoff,0.213,0,0.047,,0,1004700,157ce67
