@@ -66,7 +66,9 @@ Findings on the plan
      - serious
      - A fixed swap map to same-footprint cells, then re-timing at both
        corners; mux2i_1 and clkbuf_1 are counted in the frozen database.
-     - not yet run: the count on the routed database and the ECO
+     - ``make banned-cells`` on the routed database of run 14: 395
+       banned cells (clkbuf_1 373, mux2_1 14, dlygate4sd1_1 6, mux2i_1 2); the
+       ECO is not built yet
    * - DR-7
      - aclk's phase against clk at the pins had no budget; clk to aclk
        paths fail hold at ff and aclk to clk paths lose 0.59 ns at ss.
@@ -76,7 +78,8 @@ Findings on the plan
        on aclk to clk setup and clk to aclk hold, because a source latency
        window is taken at one end on both sides of a check and would also
        charge every AXI port.
-     - SDC; timing at both corners not yet run on a routed database
+     - sign-off timing of run 14 in both modes at ss, tt and ff: worst
+       setup +0.213 ns, worst hold +0.047 ns
    * - DR-8
      - A stalled coefficient write while enabled blocks the write that
        would disable the canceller.
@@ -89,15 +92,16 @@ Findings on the plan
      - serious
      - Capture flops sit in the wrappers and are placed within about
        150 um of their pins, in gaps that have met4 straps.
-     - floorplan check (capture-flop distance); electrical report not yet
-       run
+     - floorplan check: 480 capture flops, worst 22.8 um from their pin;
+       sign-off's electrical check of run 14 passes the dout loads
    * - DR-10
      - The SRAM address and mask pins have a 40 ps transition limit that
        no cell meets at ss.
      - serious
      - Strong drivers next to the pins; the pins are listed under
        [[timing.macro_pin]] with that reason and a limit the SDC holds.
-     - slew at every address and mask pin not yet measured
+     - ``make sram-slew`` on run 14: 302 pins, worst 0.090 ns at ss, the
+       same pins that [[timing.macro_pin]] lists
    * - DR-11
      - Seven turned columns cannot reach 56% utilization.
      - serious
@@ -116,7 +120,8 @@ Findings on the plan
      - Horizontal met5 straps cannot join the turned macros' met4 bars.
      - serious
      - A macro grid puts a met5 strap over each turned macro's bar.
-     - grid and IR checks not yet run
+     - sign-off grid and IR of run 14: every supply connected, worst
+       static drop 0.048% with 4 mW per SRAM
    * - DR-14
      - Port 1's address pins also lie on the port-0 edge.
      - minor
