@@ -157,6 +157,15 @@ banned-cells: finish
 
 .PHONY: sram-slew banned-cells
 
+# SIGN-OFF
+# The whole sign-off of the routed design, then our own checks. Only
+# SIGNOFF PASS with every own check passing signs the design off.
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) -v
+	$(MAKE) --no-print-directory own-checks scan-shift xprop sram-slew
+
+.PHONY: signoff
+
 # CONTINUOUS INTEGRATION
 # The model, the testbench and mutants under signoff, synthesis and its
 # equivalence, the layout through detailed routing with its checks, the
