@@ -17,3 +17,6 @@ Each run that decided something has a short record here.
   corners, clock latency and routing figures
 - ``14-first-signoff.rst``: the first whole sign-off, its three failures
   and their fixes
+- ``15-signoff-pass.rst``: the whole sign-off passes on the routed design
+- ``signoff.csv``: the figures of run 15, written by the sign-off command
+  (``--record``)
