@@ -20,3 +20,11 @@ Each run that decided something has a short record here.
 - ``15-signoff-pass.rst``: the whole sign-off passes on the routed design
 - ``signoff.csv``: the figures of run 15, written by the sign-off command
   (``--record``)
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 799471e, the last change to ``rtl/``, and
+declared so with run 15. Every run from 14 on builds from that RTL. At 56%
+starting utilization the outline would be about 5.57 mm2 (run 02); the
+design keeps the routed outline of 6.53 mm2.
