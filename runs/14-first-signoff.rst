@@ -96,3 +96,9 @@ Every SRAM timing figure is an estimate, because the macros have a typical
 view only and sign-off derates it by 10%. The IR figure takes the block's
 supply from all of its met5 straps, which is where the chip's straps join
 it; the chip's own drop comes on top of it.
+
+Note on the register count: synthesis of this run kept 13,103 registers,
+as in run 01. The SRAM wrapper change of commit 02a8864, whose message
+speaks of about 480 flops saved, saved none in the netlist, because
+synthesis had already dropped the capture flops of ports that never read.
+The change only takes them out of the RTL.
