@@ -91,3 +91,6 @@ SCAN_SIM = poppy sim --top $(SCAN_TOP) --timescale 1ns/1ps --threads $(SCAN_THRE
 
 # The stock flow runs every layout stage with laypnr in place of openroad.
 OPENROAD_EXE ?= /usr/local/bin/laypnr
+
+# COMMANDS THAT THE BUILD NEEDS
+TEAM_TOOLS = gatesyn laypnr poppy eqcheck
