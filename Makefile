@@ -27,7 +27,7 @@ SRAM_KIT_LIBS = $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lib/$(master)_TT_1p
 SRAM_LIBS = $(foreach master,$(SRAM_MASTERS),$(VIEWS_DIR)/$(master)_TT_1p8V_25C.lib)
 SRAM_PIN_SLEW = 0.15
 
-.PHONY: all synth eqcheck bench clean FORCE
+.PHONY: all synth equivalence bench clean FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -55,7 +55,7 @@ include tools/tools.mk
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
-eqcheck: $(EQ_DIR)/passed
+equivalence: $(EQ_DIR)/passed
 
 # LAYOUT
 
@@ -138,6 +138,13 @@ LAYOUT_CHECKS ?= placement,macros,grid,routing,slack,sdc,constrained,exceptions
 layout-checks: finish
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout
 
+# EQUIVALENCE OF THE ROUTED NETLIST
+# The last netlist of the flow against the RTL, with scan held off.
+equivalence-final: finish
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_RESULTS)/6_final.v EQ_DIR=$(BUILD)/equivalence-final
+
+.PHONY: equivalence-final
+
 # DESIGN REVIEW RUNS
 # Measured slew at every SRAM address and mask pin of the routed design at
 # ss, against the 0.15 ns that the layout repairs to, and the count of the
@@ -166,12 +173,21 @@ signoff: finish
 
 .PHONY: signoff
 
+# TOOLS PRESENT
+tools-present:
+	@for tool in signoff verilator openroad klayout $(TEAM_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+.PHONY: tools-present
+
 # CONTINUOUS INTEGRATION
 # The model, the testbench and mutants under signoff, synthesis and its
-# equivalence, the layout through detailed routing with its checks, the
-# early sign-off of the placed design, the scan shift through every chain,
+# equivalence, the layout through detailed routing with its checks and the
+# equivalence of the routed netlist, the early sign-off of the placed
+# design, the scan shift through every chain,
 # the four-state reset check and our own floorplan and scan checks.
-ci: model-check bench synth eqcheck early own-checks layout-checks scan-shift xprop sram-slew
+ci: tools-present model-check bench synth equivalence early own-checks layout-checks equivalence-final scan-shift xprop sram-slew
 
 .PHONY: bench model-check early own-checks layout-checks ci
 
