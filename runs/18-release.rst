@@ -7,9 +7,9 @@ Run 18: release 1.0, from a clean checkout
 A fresh clone of commit eda9c63, with an empty build folder, ran ``make
 signoff`` in 75 min 20 s and ended with status 0. It synthesized and laid
 out the frozen design on 8 threads, built the ECO, and ran both sign-off
-configurations (default thread count) with our own checks on each. No
-``../shared`` stood beside the clone, so sign-off's lock check had nothing
-to compare (N/A); the runs in the working checkout below compare it. Both
+configurations (default thread count) with our own checks on each. The
+clone had no copy of the lock beside it, so sign-off's lock check had
+nothing to compare (N/A); the runs in the working checkout below compare it. Both
 databases came out equal to those of runs 16 and 17 in every figure that
 sign-off records::
 

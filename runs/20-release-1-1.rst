@@ -16,7 +16,7 @@ they were.
 ``make signoff`` from a clean checkout
 --------------------------------------
 
-A fresh clone of commit ce0ae10, with ``../shared`` beside it and an
+A fresh clone of commit ce0ae10, with the lock beside it and an
 empty build folder, ran ``make signoff``. It synthesized and laid out the
 frozen design on 8 threads (route repair included: eight pins over the
 slew limit, cleared in four rounds), built the ECO, and ran the frozen
