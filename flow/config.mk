@@ -30,12 +30,14 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS)
 
 # FLOORPLAN
 # Six SRAM columns of 416.54 um and gaps sized from the SRAM buses that
-# come down each of them take 2963.78 um of core width, and the 3:2 outline
-# follows from that (run 19). scripts/start_util.tcl measures the starting
+# come down each of them take 2951.24 um of core width, and the 3:2 outline
+# follows from that (run 21). scripts/start_util.tcl measures the starting
 # utilization against it.
-export DIE_AREA = 0 0 2974.82 1982.88
-export CORE_AREA = 5.52 5.44 2969.30 1977.44
+export DIE_AREA = 0 0 2962.40 1974.72
+export CORE_AREA = 5.52 5.44 2956.88 1969.28
 export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/floorplan.tcl
+# The keep-outs round the SRAMs are the floorplan script's own.
+export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(HOOK_DIR)/tapcell.tcl
 export PDN_TCL = $(HOOK_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(HOOK_DIR)/scan_swap.tcl
@@ -45,7 +47,7 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # PLACEMENT
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)/sram_neighbours.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)/global_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(HOOK_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/release.tcl

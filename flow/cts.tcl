@@ -1,5 +1,18 @@
 source $::env(HOOK_DIR)/sram_query.tcl
 
+# RELEASE SRAM NEIGHBOURS
+# The capture flops and address drivers held in place by sram_neighbours.tcl
+# stay fixed through placement, so that its legalization packs the band's
+# edge round them, and are freed for the repair after the tree.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "Released $released cells held beside the SRAM pins"
+
 # TIE CELL PADDING
 # conb_1 beside some cells (o21ai_0, and3_1) breaks the kit's npc.2 rule, so
 # it keeps one free site on each side through every legalization.

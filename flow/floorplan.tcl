@@ -210,6 +210,41 @@ foreach column $::sram_columns {
   }
 }
 
+# KEEP-OUTS
+# Every SRAM face towards a gap, a channel or the core edge keeps global
+# placement out of a strip as wide as a data bus needs at the gap mouths,
+# because every SRAM bus and every wire between the columns passes there.
+# Faces towards the band keep only the rows' halo, which is room enough for
+# their control pins. The keep-outs are soft, so that legalization and
+# repair may still use them; the flow's macro step adds none of its own.
+set band_faces {N S S N M none}
+set depth [expr {round($::routing_reserve * $dbu)}]
+set keepouts 0
+foreach entry $entries {
+  lassign $entry rank index x role place
+  set box [[dict get $srams $role] getBBox]
+  foreach side {N S E W} {
+    if {$side eq [dict get $band_faces $place]} {
+      continue
+    }
+    switch $side {
+      N {set rect [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]}
+      S {set rect [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]}
+      E {set rect [list [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]]}
+      W {set rect [list [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax]]}
+    }
+    lassign $rect x0 y0 x1 y1
+    set x0 [expr {max($x0, [$core xMin])}]
+    set y0 [expr {max($y0, [$core yMin])}]
+    set x1 [expr {min($x1, [$core xMax])}]
+    set y1 [expr {min($y1, [$core yMax])}]
+    if {$x1 > $x0 && $y1 > $y0} {
+      [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+      incr keepouts
+    }
+  }
+}
+
 # REPORT
 foreach role [lsort [dict keys $srams]] {
   set inst [dict get $srams $role]
@@ -218,4 +253,4 @@ foreach role [lsort [dict keys $srams]] {
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box yMax] / double($dbu)}] [$inst getName]]
 }
-puts "Floorplan: channels [join $channels {, }]"
+puts "Floorplan: channels [join $channels {, }]; $keepouts keep-outs of $::routing_reserve um"

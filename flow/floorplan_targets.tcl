@@ -20,11 +20,12 @@ set ::sram_columns {
 
 # MACRO SPACING
 # Gaps between the turned columns, sized from the SRAM pins that face each
-# one (run 19). The unturned middle macros reach 63 um into the first and
+# one (runs 19 and 21). The unturned middle macros reach 63 um into the first and
 # last gap, and a further 25 um with their inset.
-set ::column_gaps {123.94 66.39 69.19 65.99 139.01}
+set ::column_gaps {120.00 66.00 66.00 66.00 134.00}
 set ::register_gap_index 2                ;# most of the register port comes down it
 set ::macro_halo 5.0                      ;# rows kept this far from every SRAM
+set ::routing_reserve 40.0                ;# soft keep-out on faces towards gaps, channels and core edges
 set ::edge_strip 0.0                      ;# single-port macros stand flush with the core edge
 set ::driver_strip 20.0                   ;# halo plus 14 um of rows, or the row cutter drops them
 set ::middle_inset 25.0                   ;# halo plus 20 um of rows; a 15 um piece is dropped
@@ -48,3 +49,11 @@ set ::scan_chain_spread 1                 ;# longest chain minus shortest, in fl
 # LAYERS
 set ::signal_layers {met1 met2 met3 met4}
 set ::grid_layers {met1 met4 met5}
+
+# UNIT GUIDES
+# Unit and boxes {x0 y0 x1 y1}, held through global placement. A box may
+# name an SRAM's edges (hist0_x1), the band's edges and middle (band_y0,
+# band_y1, band_mid) and the core's (core_x0 to core_y1), in um.
+set ::unit_guides {
+  {u_regs {{hist0_x1 {band_y1-60} ovl_x0 band_y1}}}
+}

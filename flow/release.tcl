@@ -1,11 +1,15 @@
-# RELEASE SRAM NEIGHBOURS
-# The capture flops and address drivers held in place by sram_neighbours.tcl
-# are freed for repair and legalization, which move them a few sites at most.
-set released 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
-    $inst setPlacementStatus PLACED
-    incr released
+# RELEASE UNIT GUIDES
+# Repair, the clock tree and legalization place new cells freely.
+set block [ord::get_db_block]
+set guides 0
+foreach group [$block getGroups] {
+  if {[string match guide_* [$group getName]]} {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL" && $region ne ""} {
+      odb::dbRegion_destroy $region
+    }
+    incr guides
   }
 }
-puts "Released $released cells held beside the SRAM pins"
+puts "Released $guides unit guides"

@@ -14,8 +14,9 @@ source $::env(HOOK_DIR)/sram_cells.tcl
 # from the logic ends on a cell's input: the router's antenna repair leaves
 # the SRAM pins out, and sign-off found 12 nets into hist2 at up to 9,500
 # times the met4 side-area ratio (run 16). All of these cells stay fixed
-# through global placement, which would otherwise pull them towards the
-# logic, and are released for legalization after it (release.tcl).
+# through placement, which would otherwise pull them towards the logic or
+# push them out of the band's edge in legalization, and are released for
+# the repair after the clock tree (cts.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::sram_halo [expr {round($::macro_halo * $dbu)}]
