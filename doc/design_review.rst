@@ -325,10 +325,13 @@ new wires).
        logic from it, and the utilization figures count rows it cannot
        fill.
      - serious
-     - Stated in the specification. A 5 um blockage would let the narrow
-       gaps hold logic and may allow a smaller outline; it changes every
-       placement and was not tried in this release.
-     - not run
+     - Closed by run 21: the floorplan script sets the keep-outs itself
+       (40 um towards gaps, channels and core edges, none towards the
+       band) and the macro step adds none. Keep-outs that let logic into
+       the narrow gaps overflowed their mouths, so the narrow gaps carry
+       wires only, and the starting utilization still counts their rows
+       (DR-47).
+     - run 21 (trials and adopted layout)
    * - DR-33
      - The capture flops and address drivers are released after global
        placement: at finish 18 read bits are captured 151 to 176 um from
@@ -372,3 +375,98 @@ new wires).
        Liberty and activity (9.2 mW each on average), above 4 mW, so its
        drop is on the safe side of the requirement's.
      - sign-off power of run 20
+
+Placement by data flow
+----------------------
+
+The keep-out and unit-guide subsections and the floorplan section were
+reviewed against the requirements before release 1.2, with the databases
+of run 21's trial at 5.90 mm2 (keep-outs and u_regs guide, neighbours
+released after global placement) and of the lane guide trials at hand.
+The kit update was estimated by scaling every extracted wire capacitance
+by 1.08, which gave release 1.1's figures of DR-35 exactly and read about
+10% below its ECO sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - DR-39
+     - The u_regs guide ended 75 um short of ovl, west of gap 2/3, so the
+       write channel's registers stood 300 to 430 um west of their pins
+       and s_axi_awaddr[6] ran 1,486 um unbuffered to an input buffer
+       beside u_regs: 1.176 ns of slew at ss in the flow, about 1.43 ns
+       with the kit update (release 1.1's worst pin read 1.43 ns there and
+       1.575 ns in the ECO's sign-off).
+     - serious
+     - The guide now runs from hist0 to ovl, under both gap mouths.
+     - ECO sign-off slew of run 22
+   * - DR-40
+     - After global placement, legalization moved four second-port
+       address drivers in gap 3/4 to 102 to 106 um from their pins, over
+       the floorplan check's 100 um, once the band's edge filled with
+       logic.
+     - serious
+     - The capture flops and drivers stay fixed until the clock tree
+       (worst 16 um at placement).
+     - floorplan check of run 21
+   * - DR-41
+     - The repair after the clock tree puts an inverter pair between the
+       pin and the capture flop on 54 read bits in gap 3/4. The floorplan
+       check looks one cell ahead and runs at placement only, so it would
+       not see these bits after the tree.
+     - minor
+     - None. Read paths keep 3.1 ns of slack; the check is a placement
+       check.
+     - none
+   * - DR-42
+     - Lane 3's chain sum into u_norm's error subtract is the worst setup
+       path (+0.43 ns in the flow, about +0.18 ns with the kit update on
+       the kit's rules), and 2,707 of u_norm's cells stand in gap 4/5
+       south, where the 51 um passage beside fft_s uses 54 of 55 met4
+       tracks.
+     - minor
+     - None in this release; the ECO's sign-off shows what the update
+       costs.
+     - ECO sign-off setup of run 22
+   * - DR-43
+     - The lane 2 and 3 guides tried in run 21 took in the mouths of gaps
+       3/4 and 4/5, where four second-port read buses and both histories
+       enter the band, and other units' buses crossed them (ovl's data for
+       synthesis, 109 nets; fft_s's read data, 60 nets; taps1's read bus
+       to lane 1, 48 nets). The specification gave only cell density as
+       the reason against them.
+     - minor
+     - The specification gives the crossings too.
+     - run 21 (lane guide trials)
+   * - DR-44
+     - Unguided, lanes 2 and 3 read hist2 and hist3 from 1.3 and 1.0 mm
+       away; their history buses take about 156 mm of band wire (45 mm
+       with the guides), and a hist2 read bit runs 2.17 mm.
+     - minor
+     - None; the guides that shortened them cost more (run 21).
+     - run 21
+   * - DR-45
+     - With the kit update, 11 pins on 10 nets come within 1.39 to
+       1.47 ns of the 1.5 ns slew limit, most of them on lanes 2 and 3.
+     - minor
+     - The ECO repairs slew with a 10% margin in its own extraction.
+     - ECO sign-off electrical of run 22
+   * - DR-46
+     - The gap 2/3 mouth carries 158 nets, 88% of the tracks that the
+       gaps were sized to fill to 70%; release 1.1 had 135.
+     - none
+     - None; global routing leaves 4 tracks of overflow there.
+     - run 21 routing budget
+   * - DR-47
+     - The starting utilization counts the rows under keep-outs: over the
+       rows open to placement it is about 66%, against 46.8% over all
+       rows.
+     - minor
+     - The specification gives both figures.
+     - make util; run 21

@@ -603,19 +603,19 @@ and the floorplan check both read.
      - 416.54 um
      - a turned 512x32
    * - Gaps between columns
-     - 123.94, 66.39, 69.19, 65.99 and 139.01 um
+     - 120, 66, 66, 66 and 134 um
      - the SRAM pins that face each gap and the rows for their capture
        flops (see below); the first and last also hold the unturned
-       macros' extra 63 um and 25 um inset, leaving 36 and 51 um beside
+       macros' extra 63 um and 25 um inset, leaving 32 and 46 um beside
        them
    * - Core width
-     - 2963.78 um
+     - 2951.36 um
      - six columns and five gaps
    * - Die
-     - 2974.82 x 1982.88 um (5.899 mm2)
+     - 2962.40 x 1974.72 um (5.850 mm2)
      - 3:2 on that width
    * - Band
-     - about 560 um tall
+     - about 550 um tall
      - the core height less a turned 512x32 at each end and the 20 um
        strip below the south macros
    * - End strips
@@ -623,19 +623,20 @@ and the floorplan check both read.
      - the control pins of a used second port face the core edge, and
        rows under 14 um get no taps
    * - Channels of the end columns
-     - 101.4 um
+     - 97.95 um
      - the middle macro centred between the end macros
    * - Keep-out
-     - 5 um halo round each SRAM, and a 40 um soft blockage
-     - the halo is ours; the soft blockage comes from the flow's macro
-       step (its default ``MACRO_PLACE_HALO``), and global placement treats
-       it as full, so gaps under 80 um get logic only from legalization
+     - 5 um halo of rows round each SRAM; a 40 um soft keep-out along
+       every face towards a gap, a channel or the core edge, none along
+       the faces towards the band
+     - see Keep-outs below
    * - SRAM top edges
      - 0.8 um above a multiple of 6.9 um, for the turned macros
      - aligns the macro pins with the routing grid
    * - Starting utilization
-     - 46.8% (0.932 mm2 of cells over 1.99 mm2)
-     - measured by ``make util``; the target of 56% is open, see below
+     - 48.0% (0.933 mm2 of cells over 1.945 mm2), 47.4% on the placed rows
+     - measured by ``make util`` and by the floorplan check; the target
+       of 56% is open, see below
 
 The specification's 56% needs about 5.6 mm2. With the SRAMs covering two
 thirds of such a core and obstructing met1 to met4, three arrangements at
@@ -645,9 +646,10 @@ three macros in each end column (run 03, 16,914 tracks, most of them on
 routes forced over the SRAMs behind the east column) and the present
 arrangement (run 04, 29,348 tracks, in the gaps and the band between
 columns 2 and 5). The present one came nearest. It routed at 6.22 mm2 once
-its gaps and band were widened (run 05), and it routes at 5.90 mm2 with
-the grid, gap and margin changes below (run 19). The utilization and the
-outline stay open.
+its gaps and band were widened (run 05), at 5.90 mm2 with the grid, gap
+and margin changes below (run 19), and at 5.85 mm2 with the keep-outs and
+placement changes below (run 21). The utilization and the outline stay
+open.
 
 Routing budget
 ~~~~~~~~~~~~~~
@@ -707,6 +709,16 @@ read as follows.
      - 158,351 (60.3%)
      - 147,025 (75.0%)
      - 73,258 (52.4%)
+   * - Capacity at 5.85 mm2, keep-outs of run 21
+     - 135,104
+     - 257,819
+     - 192,348
+     - 137,176
+   * - Demand and use
+     - 96,038 (71.1%)
+     - 148,536 (57.6%)
+     - 140,391 (73.0%)
+     - 66,698 (48.6%)
 
 Every met4 strap cost about 18% of met4 over the band, and its via stacks
 at every row closed 13.6% of the met2 tracks and cut half of the met3
@@ -724,8 +736,13 @@ by 6,775 and 3,761 tracks with setup 1.3 and 3.0 ns short, and at 5.75 mm2
 the router cleared 2,696 tracks of overflow but lost 0.43 ns of setup on
 the detours. At 5.85 mm2 the design routes, but the placement's spread
 moves setup at finish between +0.21 and +0.45 ns from one gap split to the
-next, while the ECO needs about 0.35 ns. The adopted outline, 5.90 mm2,
-finishes at +0.39 ns.
+next, while the ECO needs about 0.35 ns. Release 1.1's outline, 5.90 mm2,
+finished at +0.39 ns. With the keep-outs, the u_regs guide and the SRAM
+neighbours held through placement (run 21), the band gained about 0.2 mm2
+of rows and 5.85 mm2 routes with 915 tracks of overflow at global route
+and finishes at +0.45 ns (+0.406 ns in sign-off). At 5.79 mm2 setup at
+global route fell to +0.04 ns or below, and 5.60 to 5.74 mm2 overflowed
+by 2,663 to 5,801 tracks.
 
 The other levers give less. Logic outside the band rose from 0.10 to
 0.25 mm2 once the band shrank, most of it in the two end gaps, which
@@ -734,10 +751,8 @@ the remaining placement to the placer rather than fencing units into the
 gaps: the SRAMs' address, write-data and capture registers are about
 2,100 flops, an estimated 0.06 mm2, the capture flops already stand at the
 pins, and a register moved into a gap carries the same wires through its
-mouth. Lanes 2 and 3 sit 0.6 to
-1 mm west of their memories in columns 4 and 5, because u_norm and the
-synthesis engine fill the band's east end, and the rows there cannot hold
-all four units. The repair margin came down from 0.45 to 0.40 ns, which at
+mouth. Lanes 2 and 3 sit 0.4 to 1.3 mm from their memories in columns 4
+and 5 (see Unit guides below). The repair margin came down from 0.45 to 0.40 ns, which at
 5.85 mm2 took 1% off the cell area and left setup at finish 0.07 ns
 better.
 
@@ -757,47 +772,101 @@ unused.
    * - 0/1
      - 72 (dl_rx)
      - 146 (dl_ref, fft_a)
-     - 123.94 um, 36 um beside coef
-     - 93%, 45%
+     - 120 um, 32 um beside coef
+     - 83%, 63%
    * - 1/2
      - 72 (hist0)
      - 106 (fft_a, taps0)
-     - 66.39 um
-     - 68%, 82%
+     - 66 um
+     - 72%, 82%
    * - 2/3
      - 144 (hist1, ovl)
      - 107 (taps0, taps1)
-     - 69.19 um
-     - 70%, 52%
+     - 66 um
+     - 89%, 68%
    * - 3/4
      - 70 (ovl, taps3)
      - 70 (taps1, taps2)
-     - 65.99 um
-     - 70%, 48%
+     - 66 um
+     - 59%, 64%
    * - 4/5
      - 144 (taps3, hist3)
      - 144 (taps2, hist2)
-     - 139.01 um, 51 um beside fft_s
-     - 108%, 81%
+     - 134 um, 46 um beside fft_s
+     - 103%, 75%
 
 Gap 3/4 carries four second ports, 128 read-data bits with their capture
 flops. At 38 um its rows could not hold them, and 78 read pins were
 captured up to 250 um away; at 55 um 14 were, and at 66 um none. The
-mouths of the end gaps are the fullest spots on the die, which is why the
-end gaps keep their width.
+mouths of the end gaps are the fullest spots on the die. The mouth use is
+that of run 21's adopted layout.
 
 Capture flops of the SRAM read data are placed beside their pins before
 global placement, and each run of address or mask pins on one net gets its
 own buf_8 beside the pins, which the repair steps leave alone. These cells
-are released for repair and legalization after global placement. The
-floorplan check holds them within 150 um (capture) and 100 um (drivers) at
-placement. At finish, 18 read bits are captured 151 to 176 um from their
-pin and six address drivers stand 52 to 119 um away (review of run 19),
-while no read pin carries more than 21 fF against its 27.56 fF limit. At
+stay fixed through placement and are released for the repair after the
+clock tree. The floorplan check holds them within 150 um (capture) and
+100 um (drivers) at placement, where they now stand within 16 um (run 21).
+Released after global placement instead, as in release 1.1, legalization
+pushed them out of the band's edge, up to 106 um for four drivers. At
 ss the SRAM inputs see up to 0.15 ns of slew on address pins, 0.21 ns on
 csb0 and web0, 0.47 ns on din0 and 0.33 ns on the clocks, all beyond the
 0.04 ns to which the SRAMs' views are characterized, so the SRAM setup and
 hold figures are extrapolated estimates.
+
+Keep-outs
+~~~~~~~~~
+
+The rows stop 5 um from every SRAM. Beyond that, global placement keeps
+out of a 40 um strip along each SRAM face that looks onto a gap, a channel
+or the core edge. Every SRAM bus and every wire between the columns runs
+there, and a port 0 data bus of 72 wires needs about 40 um of a gap at the
+2.6 vertical tracks per micron that the router offers at the gap mouths,
+used to 70%. The two strips of a narrow gap cover it, so gaps 1/2, 2/3 and
+3/4 carry wires only, apart from the capture flops and pin drivers that are
+placed beside the pins before global placement. The faces towards the band
+carry at most nine control pins, whose wires the 5 um halo leaves room for,
+so the band's rows reach the macros. The keep-outs are soft blockages, which
+legalization and repair may use. The flow's macro step adds none of its own
+(``MACRO_PLACE_HALO`` is 0 0).
+
+Release 1.1 took the flow's default instead, a 40 um blockage all round
+every SRAM, which also closed 40 um of the band along each row of macros.
+Opening the band's edges gave the band about 0.2 mm2 more rows and took
+global-route overflow at 5.90 mm2 from 2,406 to 1,559 tracks (run 21).
+Keep-outs sized from the pins of each face alone (0.5 um per connected pin)
+let logic into the narrow gaps and the strips at the core edge, and their
+mouths then overflowed (up to 124% of the vertical tracks, run 21).
+
+Unit guides
+~~~~~~~~~~~
+
+A unit can be held to boxes through global placement as a placement
+region (``flow/unit_guides.tcl``), which is removed again once global
+placement ends, so that repair, the clock tree and legalization place new
+cells freely. The boxes are written in terms of the placed SRAMs and the
+band, so they follow the outline.
+
+u_regs has 107 port nets, 71 nets to u_frame, 55 to u_norm and 51 to
+u_analysis. With the narrow gaps closed to logic, the placer put it in the
+rows of gap 0/1, next to u_frame, and the register port's nets ran about
+1.9 mm from the north pins round hist0. A guide now holds u_regs to a
+60 um strip along the band's north edge from hist0 to ovl, under the
+mouths of gaps 1/2 and 2/3 where its pins stand.
+
+The lanes are not guided. Lanes 2 and 3 read columns 4 and 5, but u_norm,
+which exchanges 163 nets with lane 3 and 46 with the synthesis engine,
+follows them east, and the band east of column 3 cannot hold lanes 2 and 3,
+u_norm and the synthesis engine at a density that routes. Boxes for lanes
+2 and 3 also take in the mouths of gaps 3/4 and 4/5, where four
+second-port read buses and both histories enter the band, and other
+units' buses cross them (ovl's data for synthesis, fft_s's read data and
+taps1's read bus to lane 1). Guides for lanes 2 and 3 alone moved them to
+within 134 um of their taps, but u_norm moved into the middle and pushed
+lanes 0 and 1 up to 0.87 mm west of theirs, and setup at finish fell to
++0.14 ns. Guides for all four lanes, or for the lanes with u_norm and the
+synthesis engine, overflowed global routing by 7,700 to 33,800 tracks
+(run 21).
 
 Power grid
 ----------
@@ -863,11 +932,11 @@ flow's last repair, and sign-off found them over the slew limit at ss
 (run 19). ``flow/route_repair.tcl`` therefore extracts the routed wires
 with the kit's rules at ss and ff, repairs every net over the slew or load
 limit with a 10% margin, legalizes the new and resized cells with all
-others locked, and routes their nets again, in up to six rounds. On the
-adopted layout eight pins were over, up to 1.62 ns against 1.5 ns, all on
-nets between the register port's pins and u_regs, which the placer put in
-the rows of gap 0/1 so that these nets run round hist0. Four rounds
-cleared them with 31 nets rerouted in the first.
+others locked, and routes their nets again, in up to six rounds. On
+release 1.1's layout eight pins were over, up to 1.62 ns against 1.5 ns,
+all on nets between the register port's pins and u_regs in gap 0/1, and
+four rounds cleared them. With u_regs under the port's gap mouths (run 21)
+the stage finds nothing to repair.
 
 Scan
 ----
@@ -879,6 +948,20 @@ The aclk flops sit in the middle of chain 8 between two lockup latches
 reset synchronizer's first stage. Each chain leaves through an AND with
 scan_mode, so scan_out stays low in operation. scan_en reaches the flops and the clock
 gates' test enables through a buffer tree.
+
+The tree that timing-driven placement builds has about 810 cells (release
+1.1: 808 repair buffers and inverters, up to twelve levels) for 13,110
+sinks. Its size follows neither from one tree spread over the die nor from
+the load limit. Its leaves carry about 16 sinks each (mean 17.6), at 40%
+of their drivers' load limit at ss, and the sinks' slew is at most 0.99 ns
+against 1.5 ns. The cells that drive only other cells of the tree carry
+21 mm of its 211 mm of wire. A tree planned by region, with leaves filled
+to 90% of the limit (about 47 sinks on a 4-drive cell), would need about
+310 cells, and a single tree filled the same way about 290, so the saving
+comes from filling the leaves and not from the regions. It would be about
+2,700 um2 (0.25% of the cell area), and such a tree would have to be built
+before timing-driven placement, which otherwise splits the net again. We
+leave the tree as placement builds it.
 
 Kit update
 ----------

@@ -3,34 +3,34 @@ longyan_ec,bench_cancellation_db,18.72
 longyan_ec,bench_cycles,42686
 longyan_ec,bench_latency_cycles,8112
 longyan_ec,bench_output_interval_cycles,13
-longyan_ec,cell_area_um2,1.06723e+06
-longyan_ec,core_area_um2,5.84457e+06
-longyan_ec,die_area_um2,5.89871e+06
+longyan_ec,cell_area_um2,1.05286e+06
+longyan_ec,core_area_um2,5.796e+06
+longyan_ec,die_area_um2,5.84991e+06
 longyan_ec,excepted_endpoints,1398
 longyan_ec,exceptions,5
-longyan_ec,hold_slack_ns,0.11582
+longyan_ec,hold_slack_ns,0.113618
 longyan_ec,max_delays_ns,28.167
 longyan_ec,period_ns,9.389
-longyan_ec,power_mw,264.775
-longyan_ec,setup_slack_ns,0.460921
+longyan_ec,power_mw,265.22
+longyan_ec,setup_slack_ns,0.406229
 longyan_ec,synth_cells,83151
 longyan_ec,timed_endpoints,68332
-longyan_ec,wire_length_um,5.21543e+06
+longyan_ec,wire_length_um,4.94621e+06
 longyan_ec_eco,bench_cancellation_db,18.72
 longyan_ec_eco,bench_cycles,42686
 longyan_ec_eco,bench_latency_cycles,8112
 longyan_ec_eco,bench_output_interval_cycles,13
-longyan_ec_eco,cell_area_um2,1.06821e+06
-longyan_ec_eco,core_area_um2,5.84457e+06
-longyan_ec_eco,die_area_um2,5.89871e+06
-longyan_ec_eco,eco_cells_changed_pct,0.388736
+longyan_ec_eco,cell_area_um2,1.05392e+06
+longyan_ec_eco,core_area_um2,5.796e+06
+longyan_ec_eco,die_area_um2,5.84991e+06
+longyan_ec_eco,eco_cells_changed_pct,0.378474
 longyan_ec_eco,excepted_endpoints,1398
 longyan_ec_eco,exceptions,5
-longyan_ec_eco,hold_slack_ns,0.126114
+longyan_ec_eco,hold_slack_ns,0.135236
 longyan_ec_eco,max_delays_ns,28.167
 longyan_ec_eco,period_ns,9.389
-longyan_ec_eco,power_mw,266.92
-longyan_ec_eco,setup_slack_ns,0.331823
+longyan_ec_eco,power_mw,267.317
+longyan_ec_eco,setup_slack_ns,0.256917
 longyan_ec_eco,synth_cells,83151
 longyan_ec_eco,timed_endpoints,68332
-longyan_ec_eco,wire_length_um,5.21601e+06
+longyan_ec_eco,wire_length_um,4.9477e+06
