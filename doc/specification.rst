@@ -739,8 +739,8 @@ moves setup at finish between +0.21 and +0.45 ns from one gap split to the
 next, while the ECO needs about 0.35 ns. Release 1.1's outline, 5.90 mm2,
 finished at +0.39 ns. With the keep-outs, the u_regs guide and the SRAM
 neighbours held through placement (run 21), the band gained about 0.2 mm2
-of rows and 5.85 mm2 routes with 915 tracks of overflow at global route
-and finishes at +0.45 ns (+0.406 ns in sign-off). At 5.79 mm2 setup at
+of rows and 5.85 mm2 routes with 1,098 tracks of overflow at global route
+and finishes at +0.37 ns (+0.406 ns in sign-off). At 5.79 mm2 setup at
 global route fell to +0.04 ns or below, and 5.60 to 5.74 mm2 overflowed
 by 2,663 to 5,801 tracks.
 

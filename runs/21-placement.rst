@@ -145,9 +145,9 @@ reasons.
 Outline
 -------
 
-With the keep-outs, the u_regs guide and (from 5.85 mm2 on) the fixed
-neighbours, the narrow gaps stay at 62 to 66 um, since they carry wires
-only, and the end gaps shrink.
+With the keep-outs and the u_regs guide (and, in the last two rows, the
+fixed neighbours), the narrow gaps stay at 62 to 66 um, since they carry
+wires only, and the end gaps shrink.
 
 .. list-table::
    :header-rows: 1
@@ -184,12 +184,100 @@ only, and the end gaps shrink.
      - 124, 62, 66, 66, 134
      - 1,161
      - +0.41 / +0.44 (neighbours released, 10 too far)
-   * - 5.850, adopted
+   * - 5.850
      - 120, 66, 66, 66, 134
      - 915
      - +0.44 / +0.45, neighbours within 16 um
+   * - 5.850, adopted (u_regs guide to ovl)
+     - 120, 66, 66, 66, 134
+     - 1,098
+     - +0.51 / +0.37
 
 At 5.79 mm2 and below the band overflows or the detours take setup below
 what the ECO needs, so 5.85 mm2 (2962.40 x 1974.72 um) is adopted, 0.8%
 below release 1.1's outline. The specification's 5.6 mm2 and 56% stay
 open.
+
+The review of the changed sections (DR-39 to DR-47 in the design review)
+found that the u_regs guide ended 75 um short of ovl, west of gap 2/3, so
+the write channel's registers stood up to 430 um west of their pins and
+one port net ran 1,486 um to its input buffer. The adopted build runs the
+guide to ovl. Its port nets now reach their farthest sink within
+1,134 um of the pin (median 738 um, 9 over 1 mm), against about 1.9 mm in
+release 1.1, and setup at finish came out 0.08 ns lower, within the spread
+that gap splits gave.
+
+Adopted build
+-------------
+
+The adopted build (commit 34bc36f, 8 threads) against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Run 21
+   * - Outline
+     - 5.899 mm2
+     - 5.850 mm2
+   * - Global-route overflow
+     - 2,406
+     - 1,098
+   * - Band rows, logic in them
+     - 1.074 mm2, 0.757 mm2 (70.5%)
+     - 1.054 mm2, 0.741 mm2 (70.3%)
+   * - Band use met1 / met2 / met3 / met4
+     - 76.0 / 60.3 / 75.0 / 52.4%
+     - 71.1 / 57.6 / 73.0 / 48.6%
+   * - SRAM neighbours at placement, worst capture / driver
+     - 139.6 / 93.0 um
+     - 15.6 / 14.2 um
+   * - u_regs centroid from its port pins
+     - 997 um
+     - 783 um
+   * - Lanes 0 to 3, centroid to hist / taps (um)
+     - 421/342, 299/668, 1402/826, 1025/449
+     - 480/344, 318/769, 1328/756, 1005/434
+   * - Setup at finish (flow)
+     - +0.39 ns
+     - +0.37 ns
+   * - Sign-off setup at ss, frozen / ECO
+     - +0.461 / +0.332 ns
+     - +0.406 / +0.257 ns
+   * - Sign-off slew misses after the ECO
+     - 3
+     - 0
+   * - Cell area, wire length (sign-off)
+     - 1.067 mm2, 5.22 m
+     - 1.053 mm2, 4.95 m
+
+The ECO swapped 797 banned cells, resized 12 others and added 37 (0.04% of
+the placed cells, 0.38% with the swaps that moved); sign-off's slack and
+electrical groups on it (``signoff run --only electrical,slack``) found no
+slew, load or fanout miss, so the two slew rows left ``signoff/pending``
+(its check reported that nothing failed under them). The ECO's cost to
+setup is 0.149 ns here against 0.129 ns in release 1.1.
+
+Scan-enable tree
+----------------
+
+We traced the scan-enable tree once on release 1.1's routed database: 811
+cells for 13,110 sinks, built by timing-driven placement. The leaves carry
+about 16 sinks each at 40% of their drivers' load limit, whatever the
+local density, and cells that drive only other tree cells hold 21 of its
+211 mm of wire, so the tree is not one tree spread over the die. A
+regional plan with full leaves would need about 310 cells and a single
+tree filled the same way about 290: the saving would come from filling the
+leaves, it is 0.25% of the cell area, and such a tree would have to be
+built before timing-driven placement. The tree stands as placement builds
+it (specification, Scan).
+
+Not done
+--------
+
+- No lane is guided; DR-43 and DR-44 list the lanes' long history wires
+  that remain.
+- The outline trials below 5.85 mm2 used the neighbours released after
+  global placement, and the 5.79 mm2 trials were stopped at global route.
+- The scan-enable tree was not rebuilt.

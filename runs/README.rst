@@ -38,7 +38,12 @@ Each run that decided something has a short record here.
   and the route repair that its sign-off called for
 - ``20-release-1-1.rst``: release 1.1, ``make signoff`` from a clean
   checkout, the ECO's slew repair, ``signoff run --release`` and CI
-- ``signoff.csv``: the figures of run 20 (``longyan_ec`` and
+- ``21-placement.rst``: the SRAM keep-outs set by the floorplan, u_regs
+  guided to its port, the unit guide trials, and the outline at 5.85 mm2
+  (``21-congestion.png``)
+- ``22-release-1-2.rst``: release 1.2, ``make signoff`` and ``signoff run
+  --release`` from a clean checkout, and CI
+- ``signoff.csv``: the figures of run 21 (``longyan_ec`` and
   ``longyan_ec_eco``), written by the sign-off command (``--record``)
 
 RTL freeze

@@ -22,3 +22,10 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 20,2026-12-24,signoff (clean clone),0.461,0,0.116,,0,1067231,ce0ae10
 20,2026-12-24,eco signoff (clean clone),0.332,0,0.126,,0,1068207,c24df0b
 20,2026-12-24,release signoff,0.461,0,0.116,,0,1067231,c24df0b
+21,2026-12-24,grt (5.899 mm2 keep-outs by plan),0.52,0,,1559,,,a914e27+trial
+21,2026-12-24,finish (5.899 mm2 u_regs guided),0.43,0,,969,0,,a914e27+trial
+21,2026-12-24,finish (5.899 mm2 lanes 2 and 3 guided),0.14,0,,1168,0,,a914e27+trial
+21,2026-12-24,grt (trial 5.792 mm2),0.04,0,,1815,,,a914e27+trial
+21,2026-12-24,finish (5.850 mm2 adopted),0.37,0,0.113,1098,0,1052860,34bc36f
+21,2026-12-24,signoff slack and electrical (5.850 mm2),0.406,0,0.114,,0,1052860,34bc36f
+21,2026-12-24,eco signoff slack and electrical,0.257,0,0.135,,0,1053920,34bc36f
