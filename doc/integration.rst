@@ -1,13 +1,14 @@
 longyan-ec integration notes
 ============================
 
-longyan_ec is one flat sky130hd block of 101,064 cells with a signal pin,
+longyan_ec is one flat sky130hd block of 99,059 cells with a signal pin,
 the 14 SRAM macros among them, clocked by clk at 106.496 MHz and by aclk at
 half that rate. These notes give what the chip needs to place, supply, clock
 and time it. The figures come from the routed database of the frozen design
-(run 20), unless a line says otherwise, and the ports, registers and
-protocols are those of the interface specification. Sign-off passes every
-check on run 20, and only the outline goal stays open, as the
+(run 21, commit 34bc36f), unless a line says otherwise, and the ports,
+registers and protocols are those of the interface specification. The
+whole sign-off of the same database, built again from a clean checkout
+(run 22), passes every check but the outline goal, which stays open as the
 specification explains under Floorplan.
 
 Views
@@ -55,8 +56,8 @@ same routed database.
 Outline and pins
 ----------------
 
-The die is 2974.82 x 1982.88 um (5.899 mm2) with its origin at the
-south-west corner, and the core is 5.52 5.44 2969.30 1977.44 um. Signals
+The die is 2962.40 x 1974.72 um (5.850 mm2) with its origin at the
+south-west corner, and the core is 5.52 5.44 2956.88 1969.28 um. Signals
 route on met1 to met4 only. Every pin sits on the die's edge.
 
 .. list-table::
@@ -70,22 +71,22 @@ route on met1 to met4 only. Every pin sits on the die's edge.
    * - west
      - 67
      - met3
-     - 678.98 to 1302.54
+     - 700.06 to 1295.74
      - clk, rx_data, rx_valid, ref_data, ref_valid
    * - north
      - 107
      - met2
-     - 962.55 to 1514.55
+     - 958.87 to 1506.73
      - aclk, s_axi_*
    * - east
      - 33
      - met3
-     - 1178.10 to 1302.54
+     - 1273.98 to 1295.74
      - tx_data, tx_valid
    * - south
      - 24
      - met2
-     - 466.21 to 2415.23
+     - 466.21 to 2407.87
      - rst_n, aresetn, scan_en, scan_mode, scan_in, scan_out
 
 The order of every pin follows. The table is generated from
@@ -97,7 +98,7 @@ Power
 -----
 
 The block's supply pins are its met5 straps, where the chip's straps join
-it. There are 148 of them, 74 VSS and 74 VDD, each 1.6 um wide, running
+it. There are 147 of them, 72 VSS and 75 VDD, each 1.6 um wide, running
 east-west across the whole die and reaching both its east and west edges.
 The regular straps alternate VSS and VDD at a pitch of 13.6 um (27.2 um
 between straps of one net) on a grid that starts at y = 12.24 um, 6.8 um
@@ -106,26 +107,27 @@ SRAMs and leave the regular pitch. The seven regular straps within 5 um of
 them are dropped, the one at y = 12.24 um among them, so the lowest strap
 is a VDD strap at y = 13.33 um. The largest gap between two straps of one
 net is 54.4 um, on VDD from y = 488.24 to 542.64 um and from y = 678.64 to
-733.04 um. Note that no VSS strap lies below y = 66.64 um and no VDD strap
-above y = 1957.04 um. Below met5 the grid has the met1 rails and met4
-straps, one VDD and one VSS every 108.56 um, with a strap of each net added
-in every row piece narrower than that pitch. The centre of every strap is
-in ``longyan_ec.straps.csv``.
+733.04 um, and on VSS from y = 1263.44 to 1317.84 um. Note that no VSS
+strap lies below y = 66.64 um and no VDD strap above y = 1957.04 um. Below
+met5 the grid has the met1 rails and met4 straps, one VDD and one VSS
+every 108.56 um, with a strap of each net added in every row piece
+narrower than that pitch. The centre of every strap is in
+``longyan_ec.straps.csv``.
 
 For IR analysis we take 4 mW for each SRAM, as the specification does. The
 specification's limit of 3% per rail holds for the block and the chip's
 grid together, because their drops add. Its power grid section shares it
 out as 1% (18 mV) for the block and 2% for the chip, and of the block's
 18 mV the static drop may use a quarter (4.5 mV). With the block fed over
-all of its met5 straps, sign-off read a static drop of 0.0678% (1.22 mV) on
-the worst rail, VSS, and 1.20 mV on VDD (run 20). That is 7% of the
-block's 18 mV and about a quarter of its static allowance.
+all of its met5 straps, sign-off read a static drop of 0.081% (1.46 mV) on
+the worst rail, VDD, and 1.24 mV on VSS (run 22). That is 8% of the
+block's 18 mV and about a third of its static allowance.
 
 Clocks
 ------
 
-clk enters on the west edge (met3, y = 1230.46 um) and aclk on the north
-edge (met2, x = 1445.55 um). Each drives its own tree below the engines'
+clk enters on the west edge (met3, y = 1233.18 um) and aclk on the north
+edge (met2, x = 1451.07 um). Each drives its own tree below the engines'
 clock gates. The chip must derive aclk from clk so that the rising edge of
 aclk reaches its pin 0 to 0.6 ns after the matching clk edge at the clk pin,
 at every corner. The block times the paths between the two clocks as
@@ -136,7 +138,7 @@ to aclk hold check.
 Insertion delay from the pin to the register clock pins, func mode, each
 register's latency taken midway between its early and late arrival, with a
 sky130_fd_sc_hd__buf_4 driving the clock pin (``make clock-latency`` on
-run 20, extracted with the kit's rules at ss and ff), in ns. The typical
+run 21, extracted with the kit's rules at ss and ff), in ns. The typical
 corner was not measured on this layout.
 
 .. list-table::
@@ -152,30 +154,30 @@ corner was not measured on this layout.
    * - ss_100C_1v60
      - clk
      - 12,924
-     - 2.996
-     - 3.086
-     - 3.230
-     - 3.130
+     - 4.365
+     - 4.535
+     - 4.658
+     - 4.512
    * - ss_100C_1v60
      - aclk
      - 179
-     - 3.322
-     - 3.329
-     - 3.337
+     - 4.518
+     - 4.526
+     - 4.538
      -
    * - ff_n40C_1v95
      - clk
      - 12,924
-     - 1.091
-     - 1.134
-     - 1.189
-     - 1.148
+     - 1.589
+     - 1.653
+     - 1.698
+     - 1.647
    * - ff_n40C_1v95
      - aclk
      - 179
-     - 1.233
-     - 1.243
-     - 1.247
+     - 1.645
+     - 1.651
+     - 1.655
      -
 
 The timing models carry the same trees as min_clock_tree_path and
@@ -229,9 +231,9 @@ outputs.
 
 ``make check-model`` (``scripts/check_model.tcl``) times one model inside a
 wrapper against flat timing of the same database, arc by arc, with a
-tolerance of 20 ps or 2% of the arc, whichever is larger. On run 20 it
+tolerance of 20 ps or 2% of the arc, whichever is larger. On run 21 it
 passes at each of the three corners. Every model holds the same 848 arcs as
-flat timing, and 844 of them agree within 7.4 ps (ss), 4.5 ps (tt) and
+flat timing, and 844 of them agree within 9.0 ps (ss), 5.5 ps (tt) and
 3.4 ps (ff).
 
 The other four are the setup arcs of rst_n and aresetn, at both clock
@@ -256,7 +258,7 @@ Scan
 
 In shift mode scan_mode and scan_en are 1 and both clocks run at 25 MHz
 (40 ns). The ten chains run from scan_in[i] to scan_out[i]. Chains 0 to 2
-hold 1311 flops and chains 3 to 9 hold 1310 (run 20). The aclk flops sit
+hold 1311 flops and chains 3 to 9 hold 1310 (run 21). The aclk flops sit
 in the middle of chain 8 between two lockup latches, so every chain starts
 and ends on clk. Each scan_out leaves through an AND with scan_mode and is
 low in operation. The reset synchronizers are bypassed while scan_mode is 1.
@@ -271,8 +273,8 @@ What rests on estimates
   is an estimate, including the models' arcs that pass one.
 - The kit characterizes the SRAM address and mask pins up to 0.04 ns of
   slew, which no sky130hd cell meets at ss. The block repairs them to
-  0.15 ns, and the worst of the 302 pins reaches 0.150 ns at ss on the
-  flow's extraction (run 20, ``make sram-slew``), right at that limit.
+  0.15 ns, and the worst of the 302 pins reaches 0.085 ns at ss on the
+  flow's extraction (run 21, ``make sram-slew``).
   SRAM setup and hold at those pins are therefore extrapolated beyond the
   tables. Their slew on sign-off's extraction was not measured on this
   layout.
@@ -280,7 +282,7 @@ What rests on estimates
 ECO database
 ------------
 
-The ECO database (run 20) takes the frozen design onto the foundry's late
+The ECO database (run 21) takes the frozen design onto the foundry's late
 kit release, as the specification describes under ECO. We derive the
 release's views from the installed kit with ``make kit-update``. They are
 Liberty at the three corners without the six banned cells (mux2_1,
@@ -290,38 +292,40 @@ met1 to met3 and by 5% on met4 and met5. The ECO's parasitics and timing
 models are written with these views, for a chip on the same release.
 
 The ECO swaps every banned cell by a fixed map to a cell of the same
-function, repairs timing on the updated views in up to three rounds and
-routes the changed nets again. The RTL, the constraints, the outline, the
-pins and their order and the met5 straps stay those of the frozen design,
-and the ECO's pin and strap tables are identical to the frozen ones. The
-figures below come from the ECO's own summary and from ``make eco-count``,
-which compares the two DEF files.
+function, repairs timing on the updated views in up to three rounds, which
+may resize a swapped cell again, and routes the changed nets again. The
+RTL, the constraints, the outline, the pins and their order and the met5
+straps stay those of the frozen design, and the ECO's pin and strap tables
+are identical to the frozen ones. The figures below come from the ECO's
+own summary and from ``make eco-count``, which compares the two DEF files.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run 20
+     - Run 21
    * - Banned cells before
-     - 636 (581 clkbuf_1, 34 dlygate4sd1_1, 15 mux2_1, 6 mux2i_1)
+     - 797 (702 clkbuf_1, 76 dlygate4sd1_1, 15 mux2_1, 4 mux2i_1)
    * - Banned cells after
      - 0
-   * - Swaps by the map
-     - 636, of which 351 moved to the nearest free site
+   * - Swaps
+     - 797, of which 341 moved to the nearest free site. 794 took the
+       map's cell, and for 3 dlygate4sd1_1 the timing repair chose
+       dlygate4sd3_1.
    * - Other cells resized
-     - 11, by the slew and load repair
+     - 12, by the timing repair
    * - Cells added
-     - 47 (23 buf_1, 4 buf_2, one buf_4, 4 buf_6, 4 buf_8, 2 buf_12,
-       one clkbuf_2, one clkbuf_8, one inv_1 and 6 antenna diodes)
+     - 37 (21 buf_1, one buf_2, one buf_4, one buf_8, 2 clkbuf_2,
+       6 clkbuf_4, one dlygate4sd2_1 and 4 antenna diodes)
    * - Hold cells among them
-     - 15 (14 buf_1 and one clkbuf_2), plain buffers in place of the
-       small delay cells
+     - 30 (21 buf_1, 2 clkbuf_2, 6 clkbuf_4 and one dlygate4sd2_1), all
+       but one plain buffers in place of the banned small delay cells
    * - Cells removed
      - 0
    * - Cells moved, swaps aside
      - 1
    * - Added, removed or moved
-     - 48 of the 101,050 frozen placed cells (0.05%), 0.39% with the moved
+     - 38 of the 99,045 frozen placed cells (0.04%), 0.38% with the moved
        swaps, against the specification's 5%
 
 ``make views-eco`` writes the ECO's views into
@@ -329,17 +333,16 @@ which compares the two DEF files.
 same files as the frozen design's. Its parasitics are extracted with the
 updated rules and its timing models are written on the updated Liberty,
 with the SRAMs on the kit's typical views as before. The netlist holds
-101,111 cells with a signal pin. ``make check-model-eco`` passes on run 20
-at ss, with all 848 arcs present and the largest difference from flat
-timing 7.0 ps. On the first ECO build of run 20, with 28 fewer cells, it
-also passed at tt and ff (within 4.2 and 3.5 ps); those two corners were
-not checked again.
+99,096 cells with a signal pin. ``make check-model-eco`` passes on run 21
+at each of the three corners, with all 848 arcs present and the largest
+difference from flat timing 9.0 ps (ss), 5.8 ps (tt) and 3.4 ps (ff).
 
-On the updated kit, the ECO database's whole sign-off (run 20) passes
-every check but the outline goal and slew at ss, where three pins on the
-register port's nets stand over the 1.5 ns limit (worst 1.58 ns), listed
-as open. Setup is +0.332 ns at ss and hold +0.126 ns at ff (+0.783 and
-+0.126 ns in shift), so the ECO's setup margin is 0.33 ns where the frozen
-design has 0.46 ns on the kit as installed. The ECO's own repair reads its
-timing on the router's extraction, on which its summary gives setup
-+0.165 ns at ss.
+On the updated kit, sign-off's slack and electrical checks on the ECO
+database (run 21) find no slew, load or fanout miss. Setup is +0.257 ns at
+ss and the worst hold +0.135 ns, so the ECO's setup margin is 0.26 ns where
+the frozen design has 0.41 ns on the kit as installed. In shift mode setup
+is +1.587 ns and hold +0.135 ns. The ECO's whole sign-off (run 22) passes
+every check but the outline goal; release 1.1's three slew misses on the
+register port's nets are gone with u_regs under the port's gap mouths. The
+ECO's own repair reads its timing on the router's extraction, on which its
+summary gives setup +0.156 ns at ss.

@@ -892,7 +892,7 @@ together, because their drops add. We take 1% for the block (18 mV at the
 nominal 1.8 V, 16 mV at ss) and leave 2% to the chip. Of the block's share,
 the static drop may use a quarter, and the rest is left for the dynamic
 drop that switching adds, which a static figure does not show. Sign-off,
-feeding the block over every met5 strap, reads 1.22 mV (run 20). That
+feeding the block over every met5 strap, reads 1.46 mV (run 22). That
 assumes the chip joins each met5 strap along its length. Fed only at the
 block's east and west edges, the drop along a 2.97 mm strap reaches about
 15 mV at mid-die (review of run 19), and the flow's own analysis reads
@@ -920,9 +920,21 @@ around them, so their clock pins are taken off before the tree is built
 and each is then driven by a copy of the nearest leaf driver of its gate's
 tree. aclk's 180 registers would see about 2 ns less latency than clk's
 13,000, which costs hold delay on every crossing, so buffers at the aclk
-port bring its mean latency near clk's (0.24 ns above it at ss and 0.11 ns
-at ff in run 20, where release 1.0 had 0.1 ns). The SDC is read again
-on the built tree before timing is repaired at both corners.
+port bring its mean latency near clk's (0.01 ns below it at ss and
+0.002 ns at ff in run 21; 0.24 and 0.11 ns above it in release 1.1). The
+SDC is read again on the built tree before timing is repaired at both
+corners.
+
+clk's mean insertion delay at ss is 4.54 ns in run 21 (1.65 ns at ff),
+against 3.09 ns in release 1.1 and 2.95 to 3.02 ns when the tree step
+reported it on run 21's first build, whose only difference was a u_regs
+guide 75 um shorter. On the adopted build the tree builder reported
+4.14 to 4.27 ns over 13 levels with 915 buffers, and warned that the cell
+families it kept to for matched paths added 39% to the latency. Sign-off's
+clock, skew and port checks pass on it (port skew 0.107 ns against
+0.5 ns), and the chip's tree must match the later arrival (integration
+notes, Clocks). We did not find why the builder chose the slower tree on
+this placement.
 
 Route repair
 ------------
