@@ -29,3 +29,5 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 21,2026-12-24,finish (5.850 mm2 adopted),0.37,0,0.113,1098,0,1052860,34bc36f
 21,2026-12-24,signoff slack and electrical (5.850 mm2),0.406,0,0.114,,0,1052860,34bc36f
 21,2026-12-24,eco signoff slack and electrical,0.257,0,0.135,,0,1053920,34bc36f
+22,2026-12-25,signoff (clean clone),0.406,0,0.114,,0,1052860,fbbab5a
+22,2026-12-25,eco signoff (clean clone),0.257,0,0.135,,0,1053920,fbbab5a
