@@ -100,9 +100,13 @@ fanout miss after one round.
 ``signoff run --release``
 -------------------------
 
-On the same build, ``signoff run --release`` on each configuration::
+On the same build, ``signoff run --release -v -j 12`` on each
+configuration, one after the other (frozen 33 min 21 s, ECO 36 min 14 s)::
 
-    (running when this record was written)
+    SIGNOFF FAIL longyan_ec (not signed off): 29 passed; failed: goals;
+      not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL longyan_ec_eco (not signed off): 30 passed; failed: goals;
+      not applicable: rebuilt, levels, faults
 
 The release bars do not let the outline stand open, so both fail on it
 alone.
