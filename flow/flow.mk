@@ -200,4 +200,19 @@ clock-latency: $(LAYOUT_SRAM_VIEWS)
 	  printf '%s\n' "$$out" | grep -E '^(LATENCY|PIN|Error)'; \
 	  test $$status -eq 0 || exit 1; done; done
 
+# CLOCK TREE
+# Levels, gates, arrival by the gates on the way and the chain to the
+# latest register of clk's tree at ss, on the tree's DEF with placement
+# estimates.
+LAYOUT_TREE_DEF ?= $(LAYOUT_RESULTS)/4_cts.def
+
+clock-tree: $(LAYOUT_SRAM_VIEWS)
+	@out=$$(LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_LIBS="$(LAYOUT_LIBS_slow)" LAYOUT_DEF=$(LAYOUT_TREE_DEF) \
+	  LAYOUT_SDC=$(LAYOUT_SDC) SIGNOFF_MODE=func \
+	  $(LAYOUT_CHECK_EXE) -no_init -exit $(CURDIR)/scripts/clock_tree.tcl 2>&1); status=$$?; \
+	  printf '%s\n' "$$out" | grep -E '^(TREE|SINKS|LEVEL|GATE|TRUNK|Error)'; \
+	  test $$status -eq 0
+
+.PHONY: clock-tree
+
 CLEAN_DIRS += $(LAYOUT_DIR)
