@@ -470,3 +470,56 @@ by 1.08, which gave release 1.1's figures of DR-35 exactly and read about
      - minor
      - The specification gives both figures.
      - make util; run 21
+
+Clock gating and the SRAM port clocks
+-------------------------------------
+
+The planned SRAM port gates and register-bank gates were reviewed before
+their RTL was committed, against the requirements and the specification's
+Memories, Clocks, resets and modes, Clock tree and Scan sections, with
+release 1.2's sign-off reports and a one-macro test netlist in the timer.
+The cases worked without a fault were the hist read issued ahead of LS,
+the clearing pass and its last write, a coefficient write while disabled,
+scan shift and capture, rst_n in mid-frame, hold at ff into the macros,
+the capture flops' setup, the gates' enable timing, the ECO's hold repair
+and the gated g store and queue words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - DR-48
+     - An unused port's clock pin tied low is a register clock pin with
+       no clock, because the macro's Liberty times csb1 and addr1 against
+       clk1. The timer reports it as unclocked whatever case analysis or
+       disabled arcs are set, so sign-off's constrained check fails in
+       both modes on the six single-port macros.
+     - serious
+     - No clock pin is tied. The unused port keeps a gate whose enable
+       is its select, tied low, so it passes edges in shift only, with
+       the port deselected.
+     - sign-off constrained check of run 24
+   * - DR-49
+     - The layout took the macro clock pins off before the tree and hung
+       them on leaf copies; with a gate in front of each pin that search
+       finds no register below the gate and the build stops. Where the
+       gates stand was not planned.
+     - minor
+     - The gates' clock pins come off and are hung instead. Each used
+       port's gate stands beside its clock pin from placement on, and
+       the floorplan check measures it.
+     - own check SRAM neighbours of run 24
+   * - DR-50
+     - Bank gates hung on leaf copies like the port gates would start
+       every path from the bank one gate late, 0.37 to 0.8 ns at ss; the
+       lane banks acc_y_out, first_tap_w, hand_out and g_work start paths
+       with 0.75 to 0.95 ns of slack.
+     - minor
+     - The bank gates stay on their unit's tree for the builder to
+       balance, and the lane banks keep their data enables.
+     - setup of run 24
