@@ -2,11 +2,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SRAM CLOCK PINS
-# Each pin taken off in cts.tcl gets a copy of the nearest leaf driver of its
-# own gate's tree, fed from the same net and standing beside it, so the SRAM
-# is clocked with the flops around it. The copy drives the SRAM pin alone:
-# hung on a leaf itself, the pin's wire slowed the clock edge at that leaf's
-# flops past the 150 ps limit.
+# Each port gate taken off in cts.tcl gets a copy of the nearest leaf driver
+# of its unit's tree, fed from the same net and standing beside it, so the
+# SRAM is clocked one gate delay after the flops around it. The copy drives
+# the gate alone: hung on a leaf itself, the pin's wire slowed the clock
+# edge at that leaf's flops past the 150 ps limit.
 proc clock_leaves {root} {
   set leaves {}
   set frontier [list [list $root 0]]
@@ -95,7 +95,7 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 set_dont_touch [get_cells $copies]
-puts [format "SRAM clocks: %d pins on copies of their nearest leaf driver, farthest %.1f um away" \
+puts [format "SRAM clocks: %d port gates on copies of their nearest leaf driver, farthest %.1f um away" \
   [llength $copies] [expr {$longest / double($dbu)}]]
 
 # ACLK INSERTION DELAY

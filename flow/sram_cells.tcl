@@ -20,6 +20,16 @@ proc net_driver {net} {
   return ""
 }
 
+# A clock gate whose enable is tied low, as for an unused SRAM port.
+proc gate_is_tied {inst} {
+  set net [[$inst findITerm GATE] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  set driver [net_driver $net]
+  return [expr {$driver eq "" || [string match *conb* [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc is_flop_data {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {[$master isSequential] && ![$iterm isClocked] && [[$iterm getMTerm] getName] in {D DE}}]

@@ -13,7 +13,10 @@ source $::env(HOOK_DIR)/sram_cells.tcl
 # and select pins get a small buffer beside them too, so that the long wire
 # from the logic ends on a cell's input: the router's antenna repair leaves
 # the SRAM pins out, and sign-off found 12 nets into hist2 at up to 9,500
-# times the met4 side-area ratio (run 16). All of these cells stay fixed
+# times the met4 side-area ratio (run 16). Each used port's clock gate
+# stands beside its clock pin, so that the gated clock's wire is short and
+# the macro is clocked with its own cells. The gate of an unused port never
+# opens in function and is placed with the logic. All of these cells stay fixed
 # through placement, which would otherwise pull them towards the logic or
 # push them out of the band's edge in legalization, and are released for
 # the repair after the clock tree (cts.tcl).
@@ -134,6 +137,7 @@ set driver_reach [expr {round(($::driver_distance - $::macro_halo - 10.0) * $dbu
 set captures 0
 set buffers 0
 set input_buffers 0
+set port_gates 0
 set missed {}
 dict for {role sram} [find_srams $block] {
   set groups [dict create]
@@ -160,6 +164,17 @@ dict for {role sram} [find_srams $block] {
       set driver [net_driver $net]
       if {$driver ne "" && ![string match *conb* [[[$driver getInst] getMaster] getName]]} {
         dict lappend groups "[$net getName] [pin_side $sram $pin]" $iterm
+      }
+    } elseif {[regexp {^clk[01]$} $pin]} {
+      set driver [net_driver $net]
+      if {$driver ne "" && [string match *__sdlclkp_* [[[$driver getInst] getMaster] getName]] \
+          && ![gate_is_tied [$driver getInst]]} {
+        lassign [outside_pin $sram $iterm] x y
+        if {[place_near [$driver getInst] $x $y $driver_reach]} {
+          incr port_gates
+        } else {
+          lappend missed "[[$driver getInst] getName] ($role $pin)"
+        }
       }
     } elseif {[regexp {^(din0|csb[01]|web0)} $pin]} {
       set driver [net_driver $net]
@@ -214,7 +229,7 @@ dict for {role sram} [find_srams $block] {
 }
 global_connect
 
-puts "SRAM neighbours: $captures capture cells, $buffers address buffers and $input_buffers input buffers placed beside the SRAM pins"
+puts "SRAM neighbours: $captures capture cells, $buffers address buffers, $input_buffers input buffers and $port_gates port clock gates placed beside the SRAM pins"
 if {[llength $missed] > 0} {
   error "SRAM neighbours: no room within reach for [llength $missed] cells, first [lindex $missed 0]"
 }

@@ -73,6 +73,7 @@ module ec_analysis (
 
   ec_sram_512x32 #(.P1_READ(1'b0)) u_dl_rx (
     .clk      (gclk),
+    .scan_en  (scan_en),
     .p0_en    (dl_enable),
     .p0_we    (dl_write),
     .p0_mask  (4'hf),
@@ -86,6 +87,7 @@ module ec_analysis (
 
   ec_sram_512x32 #(.P1_READ(1'b0)) u_dl_ref (
     .clk      (gclk),
+    .scan_en  (scan_en),
     .p0_en    (dl_enable),
     .p0_we    (dl_write),
     .p0_mask  (4'hf),
@@ -99,6 +101,7 @@ module ec_analysis (
 
   ec_sram_256x32 u_coef (
     .clk      (gclk),
+    .scan_en  (scan_en),
     .p0_en    (coef_enable),
     .p0_we    (coef_write),
     .p0_mask  (coef_port_mask),
@@ -112,6 +115,7 @@ module ec_analysis (
 
   ec_sram_256x32 #(.P0_READ(1'b0)) u_fft_a (
     .clk      (gclk),
+    .scan_en  (scan_en),
     .p0_en    (fft_write),
     .p0_we    (fft_write),
     .p0_mask  (4'hf),

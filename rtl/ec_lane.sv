@@ -142,6 +142,7 @@ module ec_lane #(
 
   ec_sram_512x32 #(.P1_READ(1'b0)) u_hist (
     .clk      (gclk),
+    .scan_en  (scan_en),
     .p0_en    (hist_en),
     .p0_we    (hist_we),
     .p0_mask  (4'hf),
@@ -342,6 +343,7 @@ module ec_lane #(
 
   ec_sram_512x32 #(.P0_READ(1'b0)) u_taps (
     .clk      (gclk),
+    .scan_en  (scan_en),
     .p0_en    (taps_wen),
     .p0_we    (taps_wen),
     .p0_mask  (4'hf),

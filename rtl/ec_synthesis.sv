@@ -53,6 +53,7 @@ module ec_synthesis (
 
   ec_sram_256x32 #(.P0_READ(1'b0)) u_fft_s (
     .clk      (gclk),
+    .scan_en  (scan_en),
     .p0_en    (fft_p0_en),
     .p0_we    (fft_p0_en),
     .p0_mask  (4'hf),
@@ -74,6 +75,7 @@ module ec_synthesis (
 
   ec_sram_512x32 #(.P0_READ(1'b0)) u_ovl (
     .clk      (gclk),
+    .scan_en  (scan_en),
     .p0_en    (ovl_p0_en),
     .p0_we    (ovl_p0_en),
     .p0_mask  (4'hf),

@@ -450,6 +450,8 @@ set captured 0
 set driven 0
 set worst_capture 0.0
 set worst_driver 0.0
+set gated 0
+set worst_gate 0.0
 dict for {role sram} $srams {
   foreach iterm [$sram getITerms] {
     set pin [[$iterm getMTerm] getName]
@@ -472,6 +474,21 @@ dict for {role sram} $srams {
       if {$distance > $::capture_distance} {
         lappend problems "$role $pin is captured [format %.1f $distance] um away by [[lindex $cells end] getName]"
       }
+    } elseif {[regexp {^clk[01]$} $pin]} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match *__sdlclkp_* [[[$driver getInst] getMaster] getName]]} {
+        lappend problems "$role $pin has no port clock gate"
+        continue
+      }
+      if {[gate_is_tied [$driver getInst]]} {
+        continue
+      }
+      set distance [distance_um $iterm [$driver getInst]]
+      set worst_gate [expr {max($worst_gate, $distance)}]
+      incr gated
+      if {$distance > $::driver_distance} {
+        lappend problems "$role $pin is clocked [format %.1f $distance] um away by [[$driver getInst] getName]"
+      }
     } elseif {[regexp {^(addr[01]|wmask0)} $pin]} {
       set driver [net_driver $net]
       if {$driver eq "" || [string match *conb* [[[$driver getInst] getMaster] getName]]} {
@@ -486,8 +503,8 @@ dict for {role sram} $srams {
     }
   }
 }
-report "SRAM neighbours" $problems [format " (%d captures, worst %.1f um; %d address and mask drivers, worst %.1f um)" \
-  $captured $worst_capture $driven $worst_driver]
+report "SRAM neighbours" $problems [format " (%d captures, worst %.1f um; %d address and mask drivers, worst %.1f um; %d port clock gates, worst %.1f um)" \
+  $captured $worst_capture $driven $worst_driver $gated $worst_gate]
 
 # SCAN CHAINS
 # Each chain is traced from scan_in to scan_out through scan flops, lockup
