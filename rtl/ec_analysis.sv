@@ -562,14 +562,17 @@ module ec_analysis (
   ec_analysis_queue #(
     .ADDRESS_BITS (QUEUE_ADDRESS_BITS)
   ) u_queue (
-    .clk       (gclk),
-    .rst_n     (rst_n),
-    .clear     (clearing),
-    .push      (butterfly_out_valid && !clearing),
-    .push_data (butterfly_out_data),
-    .pop       (queue_pop),
-    .pop_data  (queue_data),
-    .empty     (queue_empty)
+    .clk          (gclk),
+    .free_clk     (clk),
+    .clock_enable (clock_enable),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clear        (clearing),
+    .push         (butterfly_out_valid && !clearing),
+    .push_data    (butterfly_out_data),
+    .pop          (queue_pop),
+    .pop_data     (queue_data),
+    .empty        (queue_empty)
   );
 
   // FFT_A WRITE PORT

@@ -3,7 +3,10 @@ module ec_analysis_queue #(
   parameter int ADDRESS_BITS = 3
 ) (
   input  logic        clk,
+  input  logic        free_clk,       // clk ahead of the unit's gate
+  input  logic        clock_enable,   // the unit gate's enable
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        push,
   input  logic [31:0] push_data,
@@ -35,9 +38,22 @@ module ec_analysis_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[tail[ADDRESS_BITS-1:0]] <= push_data;
+  // A word is written in a few cycles of each frame, so each word has a
+  // clock gate of its own in place of a load enable on every bit. The word
+  // gates take the free clock with the unit's enable folded in, so that no
+  // register sits behind two gates.
+  for (genvar word = 0; word < DEPTH; word++) begin : gen_word
+    logic word_clk;
+
+    ec_clock_gate u_word_gate (
+      .clk     (free_clk),
+      .en      (clock_enable && push && tail[ADDRESS_BITS-1:0] == ADDRESS_BITS'(word)),
+      .test_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      storage[word] <= push_data;
     end
   end
 

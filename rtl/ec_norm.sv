@@ -78,13 +78,27 @@ module ec_norm (
   logic [5:0]  store_position;
   logic [36:0] store_word;
 
-  always_ff @(posedge gclk) begin
-    for (int i = 0; i < 64; i++) begin
-      if (clearing) begin
-        g_store[i] <= 37'd0;
-      end else if (store_write && store_position == 6'(i)) begin
-        g_store[i] <= store_word;
-      end
+  logic [36:0] store_data;
+
+  assign store_data = clearing ? 37'd0 : store_word;
+
+  // A word is written once a frame and by the clearing pass, so each word
+  // has a clock gate of its own in place of a load enable on every bit.
+  // The word gates take the free clock with the unit's enable folded in,
+  // so that no register sits behind two gates and the tree need not be
+  // balanced to a second gate delay.
+  for (genvar word = 0; word < 64; word++) begin : gen_store_word
+    logic word_clk;
+
+    ec_clock_gate u_word_gate (
+      .clk     (clk),
+      .en      (clearing || (run && store_write && store_position == 6'(word))),
+      .test_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      g_store[word] <= store_data;
     end
   end
 
