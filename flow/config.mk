@@ -65,6 +65,14 @@ export POST_CTS_TCL = $(HOOK_DIR)/post_cts.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# The tree is built of the kit's clock inverters and clock buffers from size
+# 4 up. Left to itself on this placement the builder kept to the clock
+# buffers alone, two stages a cell, which made the tree 39% slower (4.54 ns
+# of insertion at ss). Sizes 1 and 2 are left out for their slow edges, and
+# because the kit update bans clkbuf_1.
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 \
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+
 # Setup is repaired with 0.40 ns in hand: the kit update cost 0.333 ns at
 # ss between the frozen sign-off and its ECO (runs 16 and 17), and sign-off
 # read 0.02 to 0.04 ns below the flow. 0.45 bought no slack on the updated
