@@ -42,8 +42,7 @@ rcx = "$kit/rcx/rules.openrcx.sky130A.min.calibre"
 [frozen]
 start = "$frozen"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
-except = ["clkbuf_*"]
-reason = "the ECO swaps banned cells, pads hold and routes only the changed nets; the clock tree's clkbuf_1 buffers are banned too and become clkbuf_2 in place or beside it, while every sink and gate of the tree keeps its driver"
+reason = "the ECO swaps banned cells, pads hold and routes only the changed nets; the clock tree holds no banned cell, so every cell of the tree stays as it is"
 
 # ECO BUDGET
 # Apart from the swaps, at most 5% of the placed cells may be added, removed
