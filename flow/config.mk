@@ -30,11 +30,11 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS)
 
 # FLOORPLAN
 # Six SRAM columns of 416.54 um and gaps sized from the SRAM buses that
-# come down each of them take 2951.24 um of core width, and the 3:2 outline
-# follows from that (run 21). scripts/start_util.tcl measures the starting
-# utilization against it.
-export DIE_AREA = 0 0 2962.40 1974.72
-export CORE_AREA = 5.52 5.44 2956.88 1969.28
+# come down each of them take 2938.24 um of core width, and the 3:2 outline
+# follows from that, two rows short (run 24). scripts/start_util.tcl
+# measures the starting utilization against it.
+export DIE_AREA = 0 0 2949.52 1963.84
+export CORE_AREA = 5.52 5.44 2944.00 1958.40
 export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/floorplan.tcl
 # The keep-outs round the SRAMs are the floorplan script's own.
 export MACRO_PLACE_HALO = 0 0

@@ -20,9 +20,9 @@ set ::sram_columns {
 
 # MACRO SPACING
 # Gaps between the turned columns, sized from the SRAM pins that face each
-# one (runs 19 and 21). The unturned middle macros reach 63 um into the first and
+# one (runs 19, 21 and 24). The unturned middle macros reach 63 um into the first and
 # last gap, and a further 25 um with their inset.
-set ::column_gaps {120.00 66.00 66.00 66.00 134.00}
+set ::column_gaps {116.00 62.00 66.00 66.00 129.00}
 set ::register_gap_index 2                ;# most of the register port comes down it
 set ::macro_halo 5.0                      ;# rows kept this far from every SRAM
 set ::routing_reserve 40.0                ;# soft keep-out on faces towards gaps, channels and core edges
