@@ -1,14 +1,14 @@
 longyan-ec integration notes
 ============================
 
-longyan_ec is one flat sky130hd block of 99,059 cells with a signal pin,
+longyan_ec is one flat sky130hd block of 98,776 cells with a signal pin,
 the 14 SRAM macros among them, clocked by clk at 106.496 MHz and by aclk at
 half that rate. These notes give what the chip needs to place, supply, clock
 and time it. The figures come from the routed database of the frozen design
-(run 21, commit 34bc36f), unless a line says otherwise, and the ports,
-registers and protocols are those of the interface specification. The
-whole sign-off of the same database, built again from a clean checkout
-(run 22), passes every check but the outline goal, which stays open as the
+of release 1.3 (run 24, commit 9fb02df), unless a line says otherwise, and
+the ports, registers and protocols are those of the interface
+specification. The whole sign-off of the same database, built again from a
+clean checkout, is run 25; the outline goal stays open as the
 specification explains under Floorplan.
 
 Views
@@ -56,8 +56,8 @@ same routed database.
 Outline and pins
 ----------------
 
-The die is 2962.40 x 1974.72 um (5.850 mm2) with its origin at the
-south-west corner, and the core is 5.52 5.44 2956.88 1969.28 um. Signals
+The die is 2949.52 x 1963.84 um (5.792 mm2) with its origin at the
+south-west corner, and the core is 5.52 5.44 2944.00 1958.40 um. Signals
 route on met1 to met4 only. Every pin sits on the die's edge.
 
 .. list-table::
@@ -71,22 +71,22 @@ route on met1 to met4 only. Every pin sits on the die's edge.
    * - west
      - 67
      - met3
-     - 700.06 to 1295.74
+     - 700.06 to 1282.14
      - clk, rx_data, rx_valid, ref_data, ref_valid
    * - north
      - 107
      - met2
-     - 958.87 to 1506.73
+     - 954.73 to 1498.91
      - aclk, s_axi_*
    * - east
      - 33
      - met3
-     - 1273.98 to 1295.74
+     - 1260.38 to 1282.14
      - tx_data, tx_valid
    * - south
      - 24
      - met2
-     - 466.21 to 2407.87
+     - 464.83 to 2399.13
      - rst_n, aresetn, scan_en, scan_mode, scan_in, scan_out
 
 The order of every pin follows. The table is generated from
@@ -98,7 +98,7 @@ Power
 -----
 
 The block's supply pins are its met5 straps, where the chip's straps join
-it. There are 147 of them, 72 VSS and 75 VDD, each 1.6 um wide, running
+it. There are 146 of them, 74 VSS and 72 VDD, each 1.6 um wide, running
 east-west across the whole die and reaching both its east and west edges.
 The regular straps alternate VSS and VDD at a pitch of 13.6 um (27.2 um
 between straps of one net) on a grid that starts at y = 12.24 um, 6.8 um
@@ -107,8 +107,8 @@ SRAMs and leave the regular pitch. The seven regular straps within 5 um of
 them are dropped, the one at y = 12.24 um among them, so the lowest strap
 is a VDD strap at y = 13.33 um. The largest gap between two straps of one
 net is 54.4 um, on VDD from y = 488.24 to 542.64 um and from y = 678.64 to
-733.04 um, and on VSS from y = 1263.44 to 1317.84 um. Note that no VSS
-strap lies below y = 66.64 um and no VDD strap above y = 1957.04 um. Below
+733.04 um; on VSS it is 27.2 um. Note that no VSS strap lies below
+y = 66.64 um and no VDD strap above y = 1902.64 um. Below
 met5 the grid has the met1 rails and met4 straps, one VDD and one VSS
 every 108.56 um, with a strap of each net added in every row piece
 narrower than that pitch. The centre of every strap is in
@@ -119,15 +119,23 @@ specification's limit of 3% per rail holds for the block and the chip's
 grid together, because their drops add. Its power grid section shares it
 out as 1% (18 mV) for the block and 2% for the chip, and of the block's
 18 mV the static drop may use a quarter (4.5 mV). With the block fed over
-all of its met5 straps, sign-off read a static drop of 0.081% (1.46 mV) on
-the worst rail, VDD, and 1.24 mV on VSS (run 22). That is 8% of the
+all of its met5 straps, sign-off read a static drop of 0.083% (1.49 mV) on
+the worst rail, VDD, and 0.94 mV on VSS (run 24). That is 8% of the
 block's 18 mV and about a third of its static allowance.
+
+On the testbench's workload run (400.8 us: coefficient loading, a
+clearing pass and streaming at full rate with the canceller adapting)
+sign-off's power is
+214.8 mW at typical, of which 98.3 mW are the SRAMs (56 mW of them the
+4 mW a macro that the specification takes), 28.4 mW the clock network,
+53.8 mW the registers and 34.3 mW the logic (run 24). Release 1.2 drew
+265.2 mW on the same workload.
 
 Clocks
 ------
 
-clk enters on the west edge (met3, y = 1233.18 um) and aclk on the north
-edge (met2, x = 1451.07 um). Each drives its own tree below the engines'
+clk enters on the west edge (met3, y = 1167.90 um) and aclk on the north
+edge (met2, x = 1452.45 um). Each drives its own tree below the engines'
 clock gates. The chip must derive aclk from clk so that the rising edge of
 aclk reaches its pin 0 to 0.6 ns after the matching clk edge at the clk pin,
 at every corner. The block times the paths between the two clocks as
@@ -135,11 +143,18 @@ synchronous. Its SDC places aclk at the early end of the window and adds
 the other 0.6 ns as uncertainty on the aclk to clk setup check and the clk
 to aclk hold check.
 
+Inside the block, every unit and every SRAM port is clocked through a
+clock gate, and the words of two register banks load on gates of their
+own, so the clock pins of idle memories and registers see no edges. All
+gates are open while scan_en is 1. An SRAM macro is clocked one gate delay
+after the registers around it (the SRAM column below).
+
 Insertion delay from the pin to the register clock pins, func mode, each
 register's latency taken midway between its early and late arrival, with a
 sky130_fd_sc_hd__buf_4 driving the clock pin (``make clock-latency`` on
-run 21, extracted with the kit's rules at ss and ff), in ns. The typical
-corner was not measured on this layout.
+run 24, extracted with the kit's rules at ss and ff), in ns. The SRAM
+column counts the 22 used ports; an unused port's clock stays low in func
+mode. The typical corner was not measured on this layout.
 
 .. list-table::
    :header-rows: 1
@@ -154,31 +169,34 @@ corner was not measured on this layout.
    * - ss_100C_1v60
      - clk
      - 12,924
-     - 4.365
-     - 4.535
-     - 4.658
-     - 4.512
+     - 3.253
+     - 3.391
+     - 3.555
+     - 3.686
    * - ss_100C_1v60
      - aclk
      - 179
-     - 4.518
-     - 4.526
-     - 4.538
+     - 3.460
+     - 3.467
+     - 3.472
      -
    * - ff_n40C_1v95
      - clk
      - 12,924
-     - 1.589
-     - 1.653
-     - 1.698
-     - 1.647
+     - 1.213
+     - 1.274
+     - 1.339
+     - 1.362
    * - ff_n40C_1v95
      - aclk
      - 179
-     - 1.645
-     - 1.651
-     - 1.655
+     - 1.266
+     - 1.269
+     - 1.272
      -
+
+Release 1.2 had 4.535 ns for clk at ss and 1.653 ns at ff. The chip's
+tree must be balanced to these arrivals.
 
 The timing models carry the same trees as min_clock_tree_path and
 max_clock_tree_path arcs, against the slew at the clock pin.
@@ -231,10 +249,10 @@ outputs.
 
 ``make check-model`` (``scripts/check_model.tcl``) times one model inside a
 wrapper against flat timing of the same database, arc by arc, with a
-tolerance of 20 ps or 2% of the arc, whichever is larger. On run 21 it
+tolerance of 20 ps or 2% of the arc, whichever is larger. On run 24 it
 passes at each of the three corners. Every model holds the same 848 arcs as
-flat timing, and 844 of them agree within 9.0 ps (ss), 5.5 ps (tt) and
-3.4 ps (ff).
+flat timing, and 844 of them agree within 6.6 ps (ss), 3.2 ps (tt) and
+3.6 ps (ff).
 
 The other four are the setup arcs of rst_n and aresetn, at both clock
 edges. They are plain checks against their clock, while the SDC bounds each
@@ -258,7 +276,7 @@ Scan
 
 In shift mode scan_mode and scan_en are 1 and both clocks run at 25 MHz
 (40 ns). The ten chains run from scan_in[i] to scan_out[i]. Chains 0 to 2
-hold 1311 flops and chains 3 to 9 hold 1310 (run 21). The aclk flops sit
+hold 1311 flops and chains 3 to 9 hold 1310 (run 24). The aclk flops sit
 in the middle of chain 8 between two lockup latches, so every chain starts
 and ends on clk. Each scan_out leaves through an AND with scan_mode and is
 low in operation. The reset synchronizers are bypassed while scan_mode is 1.
@@ -274,7 +292,7 @@ What rests on estimates
 - The kit characterizes the SRAM address and mask pins up to 0.04 ns of
   slew, which no sky130hd cell meets at ss. The block repairs them to
   0.15 ns, and the worst of the 302 pins reaches 0.085 ns at ss on the
-  flow's extraction (run 21, ``make sram-slew``).
+  flow's extraction (run 24, ``make sram-slew``).
   SRAM setup and hold at those pins are therefore extrapolated beyond the
   tables. Their slew on sign-off's extraction was not measured on this
   layout.
@@ -282,7 +300,7 @@ What rests on estimates
 ECO database
 ------------
 
-The ECO database (run 21) takes the frozen design onto the foundry's late
+The ECO database (run 24) takes the frozen design onto the foundry's late
 kit release, as the specification describes under ECO. We derive the
 release's views from the installed kit with ``make kit-update``. They are
 Liberty at the three corners without the six banned cells (mux2_1,
@@ -303,29 +321,26 @@ own summary and from ``make eco-count``, which compares the two DEF files.
    :header-rows: 1
 
    * - Figure
-     - Run 21
+     - Run 24
    * - Banned cells before
-     - 797 (702 clkbuf_1, 76 dlygate4sd1_1, 15 mux2_1, 4 mux2i_1)
+     - 1,063 (993 clkbuf_1, none of them in the clock tree, 57
+       dlygate4sd1_1, 7 mux2i_1, 6 mux2_1)
    * - Banned cells after
      - 0
    * - Swaps
-     - 797, of which 341 moved to the nearest free site. 794 took the
-       map's cell, and for 3 dlygate4sd1_1 the timing repair chose
-       dlygate4sd3_1.
+     - 1,063, of which 503 moved to the nearest free site. 1,059 took the
+       map's cell, and for 4 the timing repair chose another.
    * - Other cells resized
-     - 12, by the timing repair
+     - 1, by the timing repair
    * - Cells added
-     - 37 (21 buf_1, one buf_2, one buf_4, one buf_8, 2 clkbuf_2,
-       6 clkbuf_4, one dlygate4sd2_1 and 4 antenna diodes)
-   * - Hold cells among them
-     - 30 (21 buf_1, 2 clkbuf_2, 6 clkbuf_4 and one dlygate4sd2_1), all
-       but one plain buffers in place of the banned small delay cells
+     - 39 hold cells (36 buf_1, one clkbuf_2 and 2 dlygate4sd2_1), all
+       but two plain buffers in place of the banned small delay cells
    * - Cells removed
      - 0
    * - Cells moved, swaps aside
      - 1
    * - Added, removed or moved
-     - 38 of the 99,045 frozen placed cells (0.04%), 0.38% with the moved
+     - 40 of the 98,762 frozen placed cells (0.04%), 0.55% with the moved
        swaps, against the specification's 5%
 
 ``make views-eco`` writes the ECO's views into
@@ -333,16 +348,15 @@ own summary and from ``make eco-count``, which compares the two DEF files.
 same files as the frozen design's. Its parasitics are extracted with the
 updated rules and its timing models are written on the updated Liberty,
 with the SRAMs on the kit's typical views as before. The netlist holds
-99,096 cells with a signal pin. ``make check-model-eco`` passes on run 21
-at each of the three corners, with all 848 arcs present and the largest
-difference from flat timing 9.0 ps (ss), 5.8 ps (tt) and 3.4 ps (ff).
+@ECO_CELLS@ cells with a signal pin. ``make check-model-eco`` passes on run 25
+at each of the three corners, with all @ECO_ARCS@ arcs present and the largest
+difference from flat timing @ECO_MODEL@.
 
 On the updated kit, sign-off's slack and electrical checks on the ECO
-database (run 21) find no slew, load or fanout miss. Setup is +0.257 ns at
-ss and the worst hold +0.135 ns, so the ECO's setup margin is 0.26 ns where
-the frozen design has 0.41 ns on the kit as installed. In shift mode setup
-is +1.587 ns and hold +0.135 ns. The ECO's whole sign-off (run 22) passes
-every check but the outline goal; release 1.1's three slew misses on the
-register port's nets are gone with u_regs under the port's gap mouths. The
-ECO's own repair reads its timing on the router's extraction, on which its
-summary gives setup +0.156 ns at ss.
+database (run 24) find no slew, load or fanout miss. Setup is +0.353 ns at
+ss and the worst hold +0.142 ns, so the ECO's setup margin is 0.35 ns where
+the frozen design has 0.51 ns on the kit as installed. In shift mode setup
+is +1.811 ns and hold +0.142 ns. On the workload its power is 216.8 mW
+against the frozen design's 214.8 mW. The ECO's own repair reads its
+timing on the router's extraction, on which its summary gives setup
++0.217 ns at ss.

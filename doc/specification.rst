@@ -382,6 +382,38 @@ edge E+1. Address, control and write data come straight from flops. Their
 Liberty is typical only, so sign-off applies a 10% derate and every SRAM
 timing figure is an estimate.
 
+Port clocks
+~~~~~~~~~~~
+
+The macros draw the same internal energy on every edge of a port's clock,
+whether the port is selected or not (13.8 pJ per edge on the 512x32 at
+typical). Each port is therefore clocked only in the cycles in which it
+is selected. The wrapper puts an ec_clock_gate in front of each clock pin,
+fed from the wrapper's clk (the unit's gated clock), enabled by the port's
+select and with scan_en as its test enable:
+
+- The select (``p0_en``, ``p1_en``) comes from a flop on the unit's clock
+  in every instance, the same flop that drives csb. The gate's latch takes
+  it while clk is low, so the edge that the macro needs passes exactly
+  when csb is low at it, and no edge reaches a deselected port.
+- A port 1 that is never used (dl_rx, dl_ref, every hist) keeps a gate
+  whose select is tied low. A macro clock pin without a clock would leave
+  its select and address checks untimed. In function it sees no edge; in
+  shift it is clocked with the port deselected.
+- The read capture flops stay on the unit's clock, because the port's own
+  clock can stop in the cycle in which they load. A port that is not
+  clocked keeps on dout what it last drove.
+- The gate's enable has the whole cycle less the flop's clock-to-output
+  and the wire to the gate, which stands beside the macro's clock pin.
+  The gated edge reaches the macro one gate delay after the capture flops'
+  edge (0.30 ns at ss and 0.09 ns at ff on average, run 24), which adds
+  that much to the setup of address, control and write data and takes it
+  from their hold.
+  The layout repairs hold at both corners against it (Clock tree).
+
+On the bench's workload the macros' own power falls from 72.1 to
+42.3 mW (run 24).
+
 Clocks, resets and modes
 ------------------------
 
@@ -407,7 +439,18 @@ Clocks, resets and modes
   chains.
 - Every lane and engine has its own clock gate, a
   sky130_fd_sc_hd__sdlclkp behind ec_clock_gate, whose test enable is
-  scan_en.
+  scan_en. Behind it, each SRAM port has a gate of its own (Port clocks).
+- The 64 words of u_norm's g store and the 16 words of the analysis
+  result queue each load on a gate of their own, in place of a load
+  enable on every bit, since a g word is written once a frame and a queue
+  word about 24 times. These word gates take clk ahead of the unit's gate,
+  with the unit's enable folded into theirs, so that they open in exactly
+  the cycles of a cascade and no register sits behind two gates. The
+  smallest gated bank is a queue word of 32 bits. Banks that load once in
+  each 9-cycle step of the lanes keep their load enables, because their
+  paths have under 1 ns of slack, which a later clock would take.
+- Every clock gate's test enable is scan_en, so that shift reaches every
+  flop and every gate is open in shift.
 
 Units
 -----
@@ -603,17 +646,17 @@ and the floorplan check both read.
      - 416.54 um
      - a turned 512x32
    * - Gaps between columns
-     - 120, 66, 66, 66 and 134 um
+     - 116, 62, 66, 66 and 129 um
      - the SRAM pins that face each gap and the rows for their capture
        flops (see below); the first and last also hold the unturned
-       macros' extra 63 um and 25 um inset, leaving 32 and 46 um beside
+       macros' extra 63 um and 25 um inset, leaving 28 and 41 um beside
        them
    * - Core width
-     - 2951.36 um
+     - 2938.48 um
      - six columns and five gaps
    * - Die
-     - 2962.40 x 1974.72 um (5.850 mm2)
-     - 3:2 on that width
+     - 2949.52 x 1963.84 um (5.792 mm2)
+     - 3:2 on that width, two rows short
    * - Band
      - about 550 um tall
      - the core height less a turned 512x32 at each end and the 20 um
@@ -634,7 +677,7 @@ and the floorplan check both read.
      - 0.8 um above a multiple of 6.9 um, for the turned macros
      - aligns the macro pins with the routing grid
    * - Starting utilization
-     - 48.0% (0.933 mm2 of cells over 1.945 mm2), 47.4% on the placed rows
+     - 47.8% (0.903 mm2 of cells over 1.888 mm2), 47.3% on the placed rows
      - measured by ``make util`` and by the floorplan check; the target
        of 56% is open, see below
 
@@ -647,9 +690,10 @@ routes forced over the SRAMs behind the east column) and the present
 arrangement (run 04, 29,348 tracks, in the gaps and the band between
 columns 2 and 5). The present one came nearest. It routed at 6.22 mm2 once
 its gaps and band were widened (run 05), at 5.90 mm2 with the grid, gap
-and margin changes below (run 19), and at 5.85 mm2 with the keep-outs and
-placement changes below (run 21). The utilization and the outline stay
-open.
+and margin changes below (run 19), at 5.85 mm2 with the keep-outs and
+placement changes below (run 21), and at 5.79 mm2 once the word gates had
+taken the load multiplexers off 2,880 bits (run 24). The utilization and
+the outline stay open.
 
 Routing budget
 ~~~~~~~~~~~~~~
@@ -741,8 +785,11 @@ finished at +0.39 ns. With the keep-outs, the u_regs guide and the SRAM
 neighbours held through placement (run 21), the band gained about 0.2 mm2
 of rows and 5.85 mm2 routes with 1,098 tracks of overflow at global route
 and finishes at +0.37 ns (+0.406 ns in sign-off). At 5.79 mm2 setup at
-global route fell to +0.04 ns or below, and 5.60 to 5.74 mm2 overflowed
-by 2,663 to 5,801 tracks.
+global route then fell to +0.04 ns or below, and 5.60 to 5.74 mm2
+overflowed by 2,663 to 5,801 tracks. With release 1.3's netlist, 0.03 mm2
+smaller, 5.79 mm2 routes with 990 tracks of overflow at global route and
++0.51 ns there, and 5.60 mm2 overflows by 5,589 tracks at -1.76 ns
+(run 24), so 5.79 mm2 is adopted.
 
 The other levers give less. Logic outside the band rose from 0.10 to
 0.25 mm2 once the band shrank, most of it in the two end gaps, which
@@ -914,27 +961,43 @@ Clock tree
 ----------
 
 clk enters on the west edge and aclk on the north edge, and each gets its
-own tree below the engines' clock gates. The tree builder would give the
-SRAMs a tree of their own near the root, about 2 ns ahead of the flops
-around them, so their clock pins are taken off before the tree is built
-and each is then driven by a copy of the nearest leaf driver of its gate's
-tree. aclk's 180 registers would see about 2 ns less latency than clk's
-13,000, which costs hold delay on every crossing, so buffers at the aclk
-port bring its mean latency near clk's (0.01 ns below it at ss and
-0.002 ns at ff in run 21; 0.24 and 0.11 ns above it in release 1.1). The
-SDC is read again on the built tree before timing is repaired at both
-corners.
+own tree. The tree builder is given the kit's clock inverters and clock
+buffers of sizes 4, 8 and 16. Sizes 1 and 2 have slow edges, and the kit
+update bans clkbuf_1, so the tree holds no cell that the ECO must swap.
+Left to itself on release 1.2's placement, the builder kept to the clock
+buffers, which are two inverter stages each, and the tree came out 39%
+slower than with inverters (run 23).
 
-clk's mean insertion delay at ss is 4.54 ns in run 21 (1.65 ns at ff),
-against 3.09 ns in release 1.1 and 2.95 to 3.02 ns when the tree step
-reported it on run 21's first build, whose only difference was a u_regs
-guide 75 um shorter. On the adopted build the tree builder reported
-4.14 to 4.27 ns over 13 levels with 915 buffers, and warned that the cell
-families it kept to for matched paths added 39% to the latency. Sign-off's
-clock, skew and port checks pass on it (port skew 0.107 ns against
-0.5 ns), and the chip's tree must match the later arrival (integration
-notes, Clocks). We did not find why the builder chose the slower tree on
-this placement.
+- The seven unit gates are sinks of one tree over the die, and each
+  drives a tree over its unit's registers. The builder balances the
+  branches behind the gates against the ungated registers.
+- The 80 word gates of the g store and the result queue are sinks of the
+  same root tree, one gate level below it, and are balanced like the unit
+  gates.
+- Each SRAM port gate stands beside its macro's clock pin. Its clock pin
+  is taken off before the tree is built and then driven by a copy of the
+  nearest leaf driver of its unit's tree, standing beside that driver, so
+  the macro is clocked one gate delay after the flops around it. A copy
+  drives only its gate, because a macro pin's wire hung on a leaf slowed
+  that leaf's edge past the slew limit.
+- aclk's 180 registers would see about 2.3 ns less latency than clk's
+  13,000, which costs hold delay on every crossing, so buffers at the
+  aclk port bring its mean latency near clk's. The SDC is read again on
+  the built tree before timing is repaired at both corners.
+
+clk's mean insertion delay at ss is 3.40 ns (1.28 ns at ff), against
+4.54 ns in release 1.2, and aclk's is 3.47 ns (run 24). This is above
+the 3.1 ns that we aimed at. At ss a clock buffer stage takes 0.4 to
+0.5 ns, an inverter stage 0.2 to 0.3 ns and a clock gate about 0.45 ns,
+and from the west-edge port the tree needs about 12 levels to reach
+13,000 sinks across the die. The word gates put a gate level in front of
+22% of the sinks, and balancing them costs the whole tree about 0.35 ns
+(the builder gave 2.97 to 3.12 ns on release 1.2's netlist and 3.34 to
+3.45 ns with the word gates). A trunk of our own to gates standing at
+the middle of the registers, copies of the unit gates among their far
+sinks and a limit on the distance between tree cells all came out
+slower, and word gates that drive their registers directly, as leaves
+of the tree, left them with up to 1.2 ns of slew (run 24).
 
 Route repair
 ------------

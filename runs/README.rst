@@ -43,13 +43,17 @@ Each run that decided something has a short record here.
   (``21-congestion.png``)
 - ``22-release-1-2.rst``: release 1.2, ``make signoff`` and ``signoff run
   --release`` from a clean checkout, and CI
-- ``signoff.csv``: the figures of run 21 (``longyan_ec`` and
-  ``longyan_ec_eco``), written by the sign-off command (``--record``)
+- ``23-power-read.rst``: release 1.2's power by group, unit, SRAM port
+  and register bank, and why its clock tree is slow
+- ``24-power-recovery.rst``: the SRAM port clocks, the word gates and the
+  tree's cells, the tree trials, and the outline at 5.79 mm2
+- ``signoff.csv``: the figures of run 24's adopted build (``longyan_ec``
+  and ``longyan_ec_eco``), written by the sign-off command (``--record``)
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 799471e, the last change to ``rtl/``, and
-declared so with run 15. Every run from 14 on builds from that RTL. At 56%
-starting utilization the outline would be about 5.57 mm2 (run 02); the
-design keeps the routed outline of 6.53 mm2.
+The RTL of release 1.3 is frozen at commit 4243b80, the last change to
+``rtl/``, and declared so with run 24. The port clocks and word gates
+were its only changes since the freeze at 799471e (run 15), which every
+run from 14 to 23 built from.

@@ -31,3 +31,11 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 21,2026-12-24,eco signoff slack and electrical,0.257,0,0.135,,0,1053920,34bc36f
 22,2026-12-25,signoff (clean clone),0.406,0,0.114,,0,1052860,fbbab5a
 22,2026-12-25,eco signoff (clean clone),0.257,0,0.135,,0,1053920,fbbab5a
+23,2026-12-25,cts trials on release 1.2's placement (clkinv and clkbuf 4 to 16),,,,,,,d3ab342+trial
+24,2026-12-25,grt (5.850 mm2 port and word gates),0.53,0,,1193,,,e9f46a4
+24,2026-12-25,signoff slack and electrical (5.850 mm2),0.526,0,0.091,,0,,e9f46a4
+24,2026-12-25,eco signoff slack and electrical (5.850 mm2),0.392,0,0.135,,0,,e9f46a4
+24,2026-12-25,grt (trial 5.598 mm2),-1.76,,,5589,,,e9f46a4+trial
+24,2026-12-25,grt (5.792 mm2),0.51,0,,990,,,9fb02df
+24,2026-12-25,signoff slack and electrical (5.792 mm2 adopted),0.509,0,0.084,,0,,9fb02df
+24,2026-12-25,eco signoff slack and electrical (5.792 mm2),0.353,0,0.142,,0,,9fb02df
