@@ -7,8 +7,8 @@ source $::env(HOOK_DIR)/scan_query.tcl
 # into equal chains. The flops of each other clock (aclk) form a block that
 # goes into the middle of the chain nearest to them, behind a lockup latch at
 # each end, so that every chain starts and ends on the main clock. No chain
-# ends on a flop loaded straight from an input port, such as a reset
-# synchronizer's first stage.
+# ends on a flop loaded straight from an input port, and a reset
+# synchronizer's first stage is followed by its second stage.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -42,6 +42,46 @@ proc centroid {flops} {
     set sum_y [expr {$sum_y + $y}]
   }
   return [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+}
+
+# FIRST STAGES
+# A reset synchronizer's first stage is loaded straight from an input port
+# and loads nothing but its second stage. In a chain the second stage
+# follows it, so that its output still feeds one flop alone.
+proc loaded_flop {inst} {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] != 1 || [[[lindex $sinks 0] getMTerm] getName] ne "D"} {
+    return ""
+  }
+  return [[lindex $sinks 0] getInst]
+}
+
+proc first_stage {inst} {
+  return [expr {[loaded_from_port $inst] && [loaded_flop $inst] ne ""}]
+}
+
+proc pair_first_stages {flops} {
+  foreach inst $flops {
+    if {![first_stage $inst]} {
+      continue
+    }
+    set next [loaded_flop $inst]
+    set at [lsearch -exact $flops $next]
+    if {$at >= 0} {
+      set flops [lreplace $flops $at $at]
+      set flops [linsert $flops [expr {[lsearch -exact $flops $inst] + 1}] $next]
+    }
+  }
+  return $flops
 }
 
 # GROUP BY CLOCK
@@ -101,22 +141,48 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr remaining -$size
 }
 
+# Main-clock flops of each chain, split in two halves round its inserted
+# blocks.
+set owns {}
+set part_ends {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set own [lindex $sizes $chain]
+  if {[dict exists $blocks $chain]} {
+    foreach source [dict get $blocks $chain] {
+      incr own -[llength [dict get $domains $source]]
+    }
+  }
+  if {$own < 2} {
+    error "chain $chain is too short for the flops of [join [dict get $blocks $chain] {, }]"
+  }
+  lappend owns $own
+  lappend part_ends [expr {$start + $own / 2 - 1}] [expr {$start + $own - 1}]
+  incr start $own
+}
+
+# A pair of stages that a part's end would split moves one place earlier,
+# since a lockup latch or scan_out comes after the part.
+set order [pair_first_stages $order]
+foreach end $part_ends {
+  if {$end > 0 && $end + 1 < [llength $order] && [first_stage [lindex $order $end]] \
+      && [lindex $order [expr {$end + 1}]] eq [loaded_flop [lindex $order $end]]} {
+    set before [lindex $order [expr {$end - 1}]]
+    set order [lreplace $order [expr {$end - 1}] [expr {$end + 1}] \
+      [lindex $order $end] [lindex $order [expr {$end + 1}]] $before]
+  }
+}
+
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set inserted {}
   if {[dict exists $blocks $chain]} {
     foreach source [dict get $blocks $chain] {
-      lappend inserted [list $source [serpentine [dict get $domains $source]]]
+      lappend inserted [list $source [pair_first_stages [serpentine [dict get $domains $source]]]]
     }
   }
-  set own [lindex $sizes $chain]
-  foreach entry $inserted {
-    incr own -[llength [lindex $entry 1]]
-  }
-  if {$own < 2} {
-    error "chain $chain is too short for the flops of [join [dict get $blocks $chain] {, }]"
-  }
+  set own [lindex $owns $chain]
   set main_part [lrange $order $start [expr {$start + $own - 1}]]
   incr start $own
 
@@ -125,14 +191,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [list [list $main [lrange $main_part 0 [expr {$half - 1}]]]]
   lappend members {*}$inserted
   lappend members [list $main [lrange $main_part $half end]]
+  foreach member $members {
+    if {[first_stage [lindex $member 1 end]]} {
+      error "scan chain $chain: a part ends on the first stage [[lindex $member 1 end] getName]"
+    }
+  }
 
-  # Keep a first stage off the chain's end.
+  # No chain ends on a flop loaded from a port: the last one trades places
+  # with the nearest flop before it that is neither such a flop nor a
+  # second stage.
   set tail [lindex $members end 1]
   if {[loaded_from_port [lindex $tail end]]} {
-    for {set index [expr {[llength $tail] - 2}]} {$index >= 0} {incr index -1} {
-      if {![loaded_from_port [lindex $tail $index]]} {
+    for {set index [expr {[llength $tail] - 2}]} {$index > 0} {incr index -1} {
+      set candidate [lindex $tail $index]
+      set before [lindex $tail [expr {$index - 1}]]
+      if {![loaded_from_port $candidate] && !([first_stage $before] && [loaded_flop $before] eq $candidate)} {
         set last [lindex $tail end]
-        lset tail end [lindex $tail $index]
+        lset tail end $candidate
         lset tail $index $last
         break
       }
