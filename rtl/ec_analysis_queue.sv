@@ -17,7 +17,7 @@ module ec_analysis_queue #(
 
   localparam int DEPTH = 1 << ADDRESS_BITS;
 
-  logic [31:0]           storage [DEPTH];
+  logic [DEPTH-1:0][31:0] storage;
   logic [ADDRESS_BITS:0] head;
   logic [ADDRESS_BITS:0] tail;
 
@@ -43,7 +43,8 @@ module ec_analysis_queue #(
   // gates take the free clock with the unit's enable folded in, so that no
   // register sits behind two gates.
   for (genvar word = 0; word < DEPTH; word++) begin : gen_word
-    logic word_clk;
+    logic        word_clk;
+    logic [31:0] value;
 
     ec_clock_gate u_word_gate (
       .clk     (free_clk),
@@ -53,8 +54,10 @@ module ec_analysis_queue #(
     );
 
     always_ff @(posedge word_clk) begin
-      storage[word] <= push_data;
+      value <= push_data;
     end
+
+    assign storage[word] = value;
   end
 
   assign pop_data = storage[head[ADDRESS_BITS-1:0]];

@@ -73,7 +73,7 @@ module ec_norm (
   end
 
   // G STORE
-  logic [36:0] g_store [64];   // {g_re, g_im, sh} by position
+  logic [63:0][36:0] g_store;   // {g_re, g_im, sh} by position
   logic        store_write;
   logic [5:0]  store_position;
   logic [36:0] store_word;
@@ -88,7 +88,8 @@ module ec_norm (
   // so that no register sits behind two gates and the tree need not be
   // balanced to a second gate delay.
   for (genvar word = 0; word < 64; word++) begin : gen_store_word
-    logic word_clk;
+    logic        word_clk;
+    logic [36:0] value;
 
     ec_clock_gate u_word_gate (
       .clk     (clk),
@@ -98,8 +99,10 @@ module ec_norm (
     );
 
     always_ff @(posedge word_clk) begin
-      g_store[word] <= store_data;
+      value <= store_data;
     end
+
+    assign g_store[word] = value;
   end
 
   // BROADCAST
