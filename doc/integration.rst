@@ -1,15 +1,14 @@
 longyan-ec integration notes
 ============================
 
-longyan_ec is one flat sky130hd block of 98,776 cells with a signal pin,
+longyan_ec is one flat sky130hd block of 99,773 cells with a signal pin,
 the 14 SRAM macros among them, clocked by clk at 106.496 MHz and by aclk at
 half that rate. These notes give what the chip needs to place, supply, clock
 and time it. The figures come from the routed database of the frozen design
-of release 1.3 (run 24, commit 9fb02df), unless a line says otherwise, and
-the ports, registers and protocols are those of the interface
-specification. The whole sign-off of the same database, built again from a
-clean checkout, is run 25; the outline goal stays open as the
-specification explains under Floorplan.
+of release 1.3 (commit 91a5dde, built again from a clean checkout in
+run 25), unless a line says otherwise, and the ports, registers and
+protocols are those of the interface specification. The outline goal
+stays open as the specification explains under Floorplan.
 
 Views
 -----
@@ -71,7 +70,7 @@ route on met1 to met4 only. Every pin sits on the die's edge.
    * - west
      - 67
      - met3
-     - 700.06 to 1282.14
+     - 700.74 to 1282.14
      - clk, rx_data, rx_valid, ref_data, ref_valid
    * - north
      - 107
@@ -86,7 +85,7 @@ route on met1 to met4 only. Every pin sits on the die's edge.
    * - south
      - 24
      - met2
-     - 464.83 to 2399.13
+     - 465.75 to 2400.05
      - rst_n, aresetn, scan_en, scan_mode, scan_in, scan_out
 
 The order of every pin follows. The table is generated from
@@ -119,23 +118,23 @@ specification's limit of 3% per rail holds for the block and the chip's
 grid together, because their drops add. Its power grid section shares it
 out as 1% (18 mV) for the block and 2% for the chip, and of the block's
 18 mV the static drop may use a quarter (4.5 mV). With the block fed over
-all of its met5 straps, sign-off read a static drop of 0.083% (1.49 mV) on
-the worst rail, VDD, and 0.94 mV on VSS (run 24). That is 8% of the
+all of its met5 straps, sign-off read a static drop of 0.081% (1.45 mV) on
+the worst rail, VSS, and 1.26 mV on VDD (run 25). That is 8% of the
 block's 18 mV and about a third of its static allowance.
 
 On the testbench's workload run (400.8 us: coefficient loading, a
 clearing pass and streaming at full rate with the canceller adapting)
 sign-off's power is
-214.8 mW at typical, of which 98.3 mW are the SRAMs (56 mW of them the
-4 mW a macro that the specification takes), 28.4 mW the clock network,
-53.8 mW the registers and 34.3 mW the logic (run 24). Release 1.2 drew
+213.1 mW at typical, of which 98.3 mW are the SRAMs (56 mW of them the
+4 mW a macro that the specification takes), 27.8 mW the clock network,
+53.6 mW the registers and 33.3 mW the logic (run 25). Release 1.2 drew
 265.2 mW on the same workload.
 
 Clocks
 ------
 
 clk enters on the west edge (met3, y = 1167.90 um) and aclk on the north
-edge (met2, x = 1452.45 um). Each drives its own tree below the engines'
+edge (met2, x = 1440.49 um). Each drives its own tree below the engines'
 clock gates. The chip must derive aclk from clk so that the rising edge of
 aclk reaches its pin 0 to 0.6 ns after the matching clk edge at the clk pin,
 at every corner. The block times the paths between the two clocks as
@@ -152,9 +151,10 @@ after the registers around it (the SRAM column below).
 Insertion delay from the pin to the register clock pins, func mode, each
 register's latency taken midway between its early and late arrival, with a
 sky130_fd_sc_hd__buf_4 driving the clock pin (``make clock-latency`` on
-run 24, extracted with the kit's rules at ss and ff), in ns. The SRAM
-column counts the 22 used ports; an unused port's clock stays low in func
-mode. The typical corner was not measured on this layout.
+the database of run 25, extracted with the kit's rules at ss and ff), in
+ns. The SRAM column counts the 22 used ports; an unused port's clock
+stays low in func mode. The typical corner was not measured on this
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -169,30 +169,30 @@ mode. The typical corner was not measured on this layout.
    * - ss_100C_1v60
      - clk
      - 12,924
-     - 3.253
-     - 3.391
-     - 3.555
-     - 3.686
+     - 3.317
+     - 3.419
+     - 3.594
+     - 3.703
    * - ss_100C_1v60
      - aclk
      - 179
-     - 3.460
-     - 3.467
-     - 3.472
+     - 3.287
+     - 3.295
+     - 3.300
      -
    * - ff_n40C_1v95
      - clk
      - 12,924
-     - 1.213
-     - 1.274
-     - 1.339
-     - 1.362
+     - 1.214
+     - 1.270
+     - 1.331
+     - 1.356
    * - ff_n40C_1v95
      - aclk
      - 179
-     - 1.266
-     - 1.269
-     - 1.272
+     - 1.217
+     - 1.220
+     - 1.223
      -
 
 Release 1.2 had 4.535 ns for clk at ss and 1.653 ns at ff. The chip's
@@ -249,10 +249,10 @@ outputs.
 
 ``make check-model`` (``scripts/check_model.tcl``) times one model inside a
 wrapper against flat timing of the same database, arc by arc, with a
-tolerance of 20 ps or 2% of the arc, whichever is larger. On run 24 it
-passes at each of the three corners. Every model holds the same 848 arcs as
-flat timing, and 844 of them agree within 6.6 ps (ss), 3.2 ps (tt) and
-3.6 ps (ff).
+tolerance of 20 ps or 2% of the arc, whichever is larger. On the database
+of run 25 it passes at each of the three corners. Every model holds the
+same 848 arcs as flat timing, and 844 of them agree within 6.0 ps (ss),
+3.1 ps (tt) and 2.9 ps (ff).
 
 The other four are the setup arcs of rst_n and aresetn, at both clock
 edges. They are plain checks against their clock, while the SDC bounds each
@@ -276,7 +276,7 @@ Scan
 
 In shift mode scan_mode and scan_en are 1 and both clocks run at 25 MHz
 (40 ns). The ten chains run from scan_in[i] to scan_out[i]. Chains 0 to 2
-hold 1311 flops and chains 3 to 9 hold 1310 (run 24). The aclk flops sit
+hold 1311 flops and chains 3 to 9 hold 1310 (run 25). The aclk flops sit
 in the middle of chain 8 between two lockup latches, so every chain starts
 and ends on clk. Each scan_out leaves through an AND with scan_mode and is
 low in operation. The reset synchronizers are bypassed while scan_mode is 1.
@@ -291,8 +291,8 @@ What rests on estimates
   is an estimate, including the models' arcs that pass one.
 - The kit characterizes the SRAM address and mask pins up to 0.04 ns of
   slew, which no sky130hd cell meets at ss. The block repairs them to
-  0.15 ns, and the worst of the 302 pins reaches 0.085 ns at ss on the
-  flow's extraction (run 24, ``make sram-slew``).
+  0.15 ns, and the worst of the 302 pins reaches 0.083 ns at ss on the
+  flow's extraction (run 25, ``make sram-slew``).
   SRAM setup and hold at those pins are therefore extrapolated beyond the
   tables. Their slew on sign-off's extraction was not measured on this
   layout.
@@ -300,7 +300,7 @@ What rests on estimates
 ECO database
 ------------
 
-The ECO database (run 24) takes the frozen design onto the foundry's late
+The ECO database (run 25) takes the frozen design onto the foundry's late
 kit release, as the specification describes under ECO. We derive the
 release's views from the installed kit with ``make kit-update``. They are
 Liberty at the three corners without the six banned cells (mux2_1,
@@ -321,26 +321,26 @@ own summary and from ``make eco-count``, which compares the two DEF files.
    :header-rows: 1
 
    * - Figure
-     - Run 24
+     - Run 25
    * - Banned cells before
-     - 1,063 (993 clkbuf_1, none of them in the clock tree, 57
-       dlygate4sd1_1, 7 mux2i_1, 6 mux2_1)
+     - 834 (751 clkbuf_1, none of them in the clock tree, 64
+       dlygate4sd1_1, 11 mux2_1, 8 mux2i_1)
    * - Banned cells after
      - 0
    * - Swaps
-     - 1,063, of which 503 moved to the nearest free site. 1,059 took the
-       map's cell, and for 4 the timing repair chose another.
+     - 834, all to the map's cell, of which 378 moved to the nearest
+       free site
    * - Other cells resized
-     - 1, by the timing repair
+     - 5, by the timing repair
    * - Cells added
-     - 39 hold cells (36 buf_1, one clkbuf_2 and 2 dlygate4sd2_1), all
-       but two plain buffers in place of the banned small delay cells
+     - 77 (64 buf_1, 3 buf_2, 4 buf_4, 3 clkbuf_2 and 3 antenna diodes),
+       the buffers in place of the banned small delay cells
    * - Cells removed
      - 0
    * - Cells moved, swaps aside
      - 1
    * - Added, removed or moved
-     - 40 of the 98,762 frozen placed cells (0.04%), 0.55% with the moved
+     - 78 of the 99,759 frozen placed cells (0.08%), 0.46% with the moved
        swaps, against the specification's 5%
 
 ``make views-eco`` writes the ECO's views into
@@ -348,15 +348,16 @@ own summary and from ``make eco-count``, which compares the two DEF files.
 same files as the frozen design's. Its parasitics are extracted with the
 updated rules and its timing models are written on the updated Liberty,
 with the SRAMs on the kit's typical views as before. The netlist holds
-@ECO_CELLS@ cells with a signal pin. ``make check-model-eco`` passes on run 25
-at each of the three corners, with all @ECO_ARCS@ arcs present and the largest
-difference from flat timing @ECO_MODEL@.
+99,850 cells with a signal pin. ``make check-model-eco`` passes on the
+database of run 25 at each of the three corners, with all 848 arcs present
+and the largest difference from flat timing 6.1 ps (ss), 3.2 ps (tt) and
+2.9 ps (ff).
 
 On the updated kit, sign-off's slack and electrical checks on the ECO
-database (run 24) find no slew, load or fanout miss. Setup is +0.353 ns at
-ss and the worst hold +0.142 ns, so the ECO's setup margin is 0.35 ns where
-the frozen design has 0.51 ns on the kit as installed. In shift mode setup
-is +1.811 ns and hold +0.142 ns. On the workload its power is 216.8 mW
-against the frozen design's 214.8 mW. The ECO's own repair reads its
+database (run 25) find no slew, load or fanout miss. Setup is +0.356 ns at
+ss and the worst hold +0.136 ns, so the ECO's setup margin is 0.36 ns where
+the frozen design has 0.49 ns on the kit as installed. In shift mode setup
+is +1.494 ns and hold +0.136 ns. On the workload its power is 215.1 mW
+against the frozen design's 213.1 mW. The ECO's own repair reads its
 timing on the router's extraction, on which its summary gives setup
-+0.217 ns at ss.
++0.189 ns at ss.

@@ -406,13 +406,13 @@ select and with scan_en as its test enable:
 - The gate's enable has the whole cycle less the flop's clock-to-output
   and the wire to the gate, which stands beside the macro's clock pin.
   The gated edge reaches the macro one gate delay after the capture flops'
-  edge (0.30 ns at ss and 0.09 ns at ff on average, run 24), which adds
+  edge (0.28 ns at ss and 0.09 ns at ff on average, run 25), which adds
   that much to the setup of address, control and write data and takes it
   from their hold.
   The layout repairs hold at both corners against it (Clock tree).
 
 On the bench's workload the macros' own power falls from 72.1 to
-42.3 mW (run 24).
+42.3 mW (run 25).
 
 Clocks, resets and modes
 ------------------------
@@ -939,9 +939,9 @@ together, because their drops add. We take 1% for the block (18 mV at the
 nominal 1.8 V, 16 mV at ss) and leave 2% to the chip. Of the block's share,
 the static drop may use a quarter, and the rest is left for the dynamic
 drop that switching adds, which a static figure does not show. Sign-off,
-feeding the block over every met5 strap, reads 1.46 mV (run 22). That
+feeding the block over every met5 strap, reads 1.45 mV (run 25). That
 assumes the chip joins each met5 strap along its length. Fed only at the
-block's east and west edges, the drop along a 2.97 mm strap reaches about
+block's east and west edges, the drop along a 2.95 mm strap reaches about
 15 mV at mid-die (review of run 19), and the flow's own analysis reads
 9.4 mV (13.0 mV on release 1.0's grid), so the integration notes ask the
 chip to cross the block with its own straps.
@@ -985,8 +985,8 @@ slower than with inverters (run 23).
   aclk port bring its mean latency near clk's. The SDC is read again on
   the built tree before timing is repaired at both corners.
 
-clk's mean insertion delay at ss is 3.40 ns (1.28 ns at ff), against
-4.54 ns in release 1.2, and aclk's is 3.47 ns (run 24). This is above
+clk's mean insertion delay at ss is 3.43 ns (1.28 ns at ff), against
+4.54 ns in release 1.2, and aclk's is 3.30 ns (run 25). This is above
 the 3.1 ns that we aimed at. At ss a clock buffer stage takes 0.4 to
 0.5 ns, an inverter stage 0.2 to 0.3 ns and a clock gate about 0.45 ns,
 and from the west-edge port the tree needs about 12 levels to reach

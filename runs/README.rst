@@ -47,13 +47,17 @@ Each run that decided something has a short record here.
   and register bank, and why its clock tree is slow
 - ``24-power-recovery.rst``: the SRAM port clocks, the word gates and the
   tree's cells, the tree trials, and the outline at 5.79 mm2
-- ``signoff.csv``: the figures of run 24's adopted build (``longyan_ec``
-  and ``longyan_ec_eco``), written by the sign-off command (``--record``)
+- ``25-release-1-3.rst``: release 1.3, the two clean sign-offs that failed
+  (crossings, the RTL check) and their fixes, ``make signoff`` and
+  ``signoff run --release`` from a clean checkout, and CI
+- ``signoff.csv``: the figures of run 25's build (``longyan_ec`` and
+  ``longyan_ec_eco``), written by the sign-off command (``--record``)
 
 RTL freeze
 ----------
 
-The RTL of release 1.3 is frozen at commit 4243b80, the last change to
-``rtl/``, and declared so with run 24. The port clocks and word gates
-were its only changes since the freeze at 799471e (run 15), which every
-run from 14 to 23 built from.
+The RTL of release 1.3 is frozen at commit e9ec50d, the last change to
+``rtl/``, and declared so with run 25. The port clocks and word gates
+(with e9ec50d's form of the word registers) were its only changes since
+the freeze at 799471e (run 15), which every run from 14 to 23 built
+from.

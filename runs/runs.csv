@@ -39,3 +39,7 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 24,2026-12-25,grt (5.792 mm2),0.51,0,,990,,,9fb02df
 24,2026-12-25,signoff slack and electrical (5.792 mm2 adopted),0.509,0,0.084,,0,,9fb02df
 24,2026-12-25,eco signoff slack and electrical (5.792 mm2),0.353,0,0.142,,0,,9fb02df
+25,2026-12-25,signoff (clean clone of 0e27733; crossings failed),0.509,0,0.084,,0,1030060,0e27733
+25,2026-12-25,signoff slack and electrical (stitch fixed),0.436,0,0.121,,0,1029407,b136a4e
+25,2026-12-25,eco signoff slack and electrical (stitch fixed),0.353,0,0.139,,0,1030830,b136a4e
+25,2026-12-25,signoff (clean clone of b136a4e; rtl check failed),0.436,0,0.121,,0,1029407,b136a4e
