@@ -83,4 +83,114 @@ that commit.
 ``make signoff`` from a clean checkout
 --------------------------------------
 
-@RUN25@
+A fresh clone of 91a5dde, with the lock beside it and an empty build
+folder, ran ``make signoff`` on 8 threads. The frozen design::
+
+    PASS  rtl          7 of 7 items passed, 914 s
+    PASS  lvs          11 of 11 items passed, 984 s
+    PASS  drc          3 of 3 items passed, 1643 s
+    OPEN  goals        3 of 4 items passed
+      fail die_area_um2: 5.7924e+06 (at most 5.6e+06) [open: ...]
+    SIGNOFF OPEN longyan_ec (not signed off): 29 passed; open: goals;
+      not applicable: frozen, rebuilt, levels, faults
+
+Our own checks on it: the floorplan checks pass but the listed starting
+utilization (47.3%), the scan shift passes through all ten chains, the
+four-state check finds no unknown output in 5,260 cycles, the SRAM pin
+slew is at most 0.083 ns, and the ss timing model agrees with flat timing
+within 6.0 ps. The figures equal those recorded on 91a5dde's working
+build.
+
+The ECO on the updated kit, in the same run::
+
+    PASS  frozen       5 of 5 items passed, 424 s
+    PASS  rtl          7 of 7 items passed, 959 s
+    PASS  lvs          11 of 11 items passed, 1016 s
+    OPEN  goals        4 of 5 items passed
+      fail die_area_um2: 5.7924e+06 (at most 5.6e+06) [open: ...]
+      pass eco_cells_changed_pct: 0.45374 (at most 5)
+    SIGNOFF OPEN longyan_ec_eco (not signed off): 30 passed; open: goals;
+      not applicable: rebuilt, levels, faults
+
+Its own checks pass: the kit update's views against the kit, the change
+count (834 banned cells swapped, 77 added, 1 moved: 0.08%, 0.46% with
+the moved swaps), the timing model and the scan shift through the ECO's
+netlist. The run took 67 min 52 s and ended with status 0.
+
+.. list-table:: Release 1.3 against release 1.2 (run 22)
+   :header-rows: 1
+
+   * - Figure
+     - Frozen 1.2
+     - Frozen 1.3
+     - ECO 1.2
+     - ECO 1.3
+   * - Power on the workload
+     - 265.2 mW
+     - 213.1 mW
+     - 267.3 mW
+     - 215.1 mW
+   * - Clock / sequential / combinational / macro power
+     - 35.5 / 67.6 / 34.1 / 128.1
+     - 27.8 / 53.6 / 33.3 / 98.3
+     - 36.4 / 67.8 / 35.0 / 128.1
+     - 28.6 / 53.9 / 34.2 / 98.3
+   * - Setup at ss, func / shift
+     - +0.406 / +2.020 ns
+     - +0.487 / +1.697 ns
+     - +0.257 / +1.587 ns
+     - +0.356 / +1.494 ns
+   * - Hold at ss / ff
+     - +0.453 / +0.114 ns
+     - +0.498 / +0.116 ns
+     - +0.540 / +0.135 ns
+     - +0.492 / +0.136 ns
+   * - clk's mean insertion at ss / ff
+     - 4.540 / 1.658 ns
+     - 3.428 / 1.278 ns
+     - not recorded
+     - 3.534 / 1.312 ns
+   * - aclk's mean insertion at ss
+     - 4.528 ns
+     - 3.298 ns
+     -
+     - 3.348 ns
+   * - Clock skew / port skew
+     - 0.311 / 0.150 ns
+     - 0.278 / 0.103 ns
+     - not recorded / 0.125 ns
+     - 0.291 / 0.109 ns
+   * - Static IR drop
+     - 0.081% (1.46 mV)
+     - 0.081% (1.45 mV)
+     - 0.083% (1.50 mV)
+     - 0.083% (1.50 mV)
+   * - Outline
+     - 5.850 mm2
+     - 5.792 mm2
+     - 5.850 mm2
+     - 5.792 mm2
+   * - Cell area
+     - 1.053 mm2
+     - 1.004 mm2
+     - 1.054 mm2
+     - 1.005 mm2
+
+``make clock-latency`` on the same database reads clk's mean at ss as
+3.419 ns (spread 0.277 ns) and aclk's as 3.295 ns, so aclk now arrives
+0.12 ns before clk where release 1.2 had it 0.01 ns before. The 3.1 ns
+aimed at is not reached (run 24).
+
+``signoff run --release``
+-------------------------
+
+Not yet run on this build.
+
+
+CI
+--
+
+``.ci/run`` in a clean clone of 91a5dde with an empty HOME, on 4 threads
+beside the sign-off run, ended with ``ci: 13 passed, 0 failed`` in
+19 min 25 s. A clean clone of b136a4e had passed CI in 20 min 41 s
+before its sign-off failed; CI does not run the crossing or RTL checks.

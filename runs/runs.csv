@@ -43,3 +43,5 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 25,2026-12-25,signoff slack and electrical (stitch fixed),0.436,0,0.121,,0,1029407,b136a4e
 25,2026-12-25,eco signoff slack and electrical (stitch fixed),0.353,0,0.139,,0,1030830,b136a4e
 25,2026-12-25,signoff (clean clone of b136a4e; rtl check failed),0.436,0,0.121,,0,1029407,b136a4e
+25,2026-12-25,signoff (clean clone),0.487,0,0.116,,0,1003671,91a5dde
+25,2026-12-25,eco signoff (clean clone),0.356,0,0.136,,0,1004945,91a5dde
