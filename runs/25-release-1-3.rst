@@ -184,7 +184,16 @@ aimed at is not reached (run 24).
 ``signoff run --release``
 -------------------------
 
-Not yet run on this build.
+On the same build, each configuration with its own ``--out``. The frozen
+design (23 min 24 s)::
+
+    FAIL  goals        3 of 4 items passed
+      fail die_area_um2: 5.7924e+06 (at most 5.6e+06) [open: ...]
+    SIGNOFF FAIL longyan_ec (not signed off): 29 passed; failed: goals;
+      not applicable: frozen, rebuilt, levels, faults
+
+The release bars allow nothing open, so the listed outline fails it and
+nothing else does. The ECO's run is not yet recorded.
 
 
 CI
