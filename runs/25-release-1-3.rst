@@ -192,8 +192,14 @@ design (23 min 24 s)::
     SIGNOFF FAIL longyan_ec (not signed off): 29 passed; failed: goals;
       not applicable: frozen, rebuilt, levels, faults
 
-The release bars allow nothing open, so the listed outline fails it and
-nothing else does. The ECO's run is not yet recorded.
+The ECO (22 min 45 s)::
+
+    SIGNOFF FAIL longyan_ec_eco (not signed off): 30 passed; failed: goals;
+      not applicable: rebuilt, levels, faults
+
+The release bars allow nothing open, so the listed outline fails both and
+nothing else does. Release 1.3 is the layout and ECO of 91a5dde, with the
+documents that follow it; it is not signed off.
 
 
 CI
