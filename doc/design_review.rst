@@ -523,3 +523,115 @@ and the gated g store and queue words.
      - The bank gates stay on their unit's tree for the builder to
        balance, and the lane banks keep their data enables.
      - setup of run 24
+
+Spare cells and the metal revision
+----------------------------------
+
+The spare-cell plan and metal revision 1 were reviewed before the spares
+were committed, against the requirements, the specification's Floorplan, Clocks,
+resets and modes, Clock tree, Scan, Kit update and ECO sections and the
+interface's register map, on release 1.3's layout and on the first trial
+builds with spares (run 26), with a mapping of the CLIPPED compare onto
+the spare kinds and a one-row placement of conb_1 beside each spare kind.
+The cases worked without a fault were hold at ff from the tx port
+registers into the flag (about 0.2 ns kept), shift and capture through a
+used spare that is a scan flop, STATUS bit 3 through the existing
+rsp_rdata register and handshake, the flag and a clearing pass in one
+cycle (not reachable from the ports), rst_n in mid-frame, the kit
+update's banned cells among the spare kinds, the ECO leaving the locked
+spares in place, conb_1 spacing (npc.2), the count (1.26% of the cells),
+unused spares in the equivalence, LVS and constrained checks, and power
+with 97 more clock sinks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - DR-51
+     - Spare flops on clk as sinks of the tree: 97 clusters, half of them
+       outside the band and up to 380 um from any register. The tree
+       builder reached them with a deeper trunk and balanced the whole
+       tree to it, and clk's mean insertion at ss rose from 3.43 to
+       4.02 ns against the 3.48 ns that the release must hold.
+     - serious
+     - The spare flops' clocks are tied off in the base layers. A change
+       that uses one joins its clock in metal to the nearest leaf of
+       clk's free-running tree.
+     - run 26 (3.47 ns with tied clocks)
+   * - DR-52
+     - A flop with a tied clock cannot stay in a chain (the trial that
+       kept them in chains failed the constrained check on 90 scan
+       inputs), so a used spare flop would be outside every chain and
+       the block no longer fully scanned.
+     - serious
+     - The metal change that uses a spare flop also puts a spare mux2 of
+       its cluster in front of its D, with scan_en as select, and
+       stitches it into the chain of its nearest neighbour on the same
+       clock, right behind that neighbour.
+     - scan shift simulation of the metal revision's netlist
+   * - DR-53
+     - With tied clocks the used spare becomes a new sink of a leaf, and
+       the metal revision's frozen check of the clock tree covers sinks.
+     - minor
+     - The metal revision lists the used spare flop under the frozen
+       check's exceptions, with the reason, and records the leaf.
+     - sign-off frozen check of the metal revision
+   * - DR-54
+     - CLIPPED's compare maps to about 65 two-input gates, and the tx
+       port registers stand in the band 0.7 to 0.9 mm from the east
+       pins. With two nand2 and two nor2 per cluster the change takes
+       every nand2 of the 15 nearest clusters, out to 590 um, though it
+       uses only 30 of 194 block-wide.
+     - serious
+     - Not fixed in the base layers. Three of each per cluster moved the
+       placement enough that the tree came out 0.06 ns slower, over the
+       3.48 ns held (run 26). The patch reuses existing nets and takes
+       the smaller of the new cone and a function of the old D, and its
+       gates are placed by the half perimeter of their nets. The half
+       rule is held block-wide, as the spare-cell plan states, and the
+       depletion round the tx port registers is recorded. CLIPPED keeps
+       its definition, and no bank is laid out for this one change.
+     - make spares after the metal change
+   * - DR-55
+     - The flag's D pin is small (0.126 um2): a D net over about 225 um
+       on met3 or met4 breaks the antenna rule, and a diode from another
+       cluster is 250 um away.
+     - minor
+     - The spare flop is chosen near the logic that drives it, and the
+       metal flow checks antennas and connects a free spare diode where
+       one is needed.
+     - sign-off antenna check of the metal revision
+   * - DR-56
+     - The flow's repair commands add, resize and remove cells and touch
+       the clock tree, which breaks the base layers.
+     - minor
+     - The metal flow repairs only by connecting free spares and fails
+       on any cell that changes.
+     - sign-off frozen check of the metal revision
+   * - DR-57
+     - The router does not keep to the touched nets: in the kit-update
+       ECO 1,655 nets taken out became 2,580 rerouted.
+     - minor
+     - nets_rerouted is recorded against the patch's own nets, with the
+       layers that changed.
+     - sign-off frozen check and the GDS layer comparison
+   * - DR-58
+     - A layer by layer comparison of the GDS files has no pass rule, and
+       every reconnection of a spare's li1 pin changes mcon and met1.
+     - minor
+     - ``make metal-layers`` fails on a change to any layer but mcon,
+       met1 to met4 and via to via3.
+     - GDS layer comparison of the metal revision
+   * - DR-59
+     - The kit-update database already has 3.53 ns of clk insertion at
+       ss, and its tree is frozen, so the metal revision cannot reach
+       3.48 ns.
+     - minor
+     - 3.48 ns is held by the frozen design. The ECO and the metal
+       revision report their own figure, listed as open.
+     - sign-off clocks check of each configuration
