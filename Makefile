@@ -66,6 +66,7 @@ include flow/kit_update.mk
 include flow/views.mk
 include flow/eco.mk
 include flow/budget.mk
+include flow/spares.mk
 
 # The floorplan's input stamp reads the netlist, so from an empty build
 # folder synthesis runs first.
@@ -190,13 +191,15 @@ eco-checks: eco
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_NETLIST) \
 	  SCAN_LOG_DIR=$(subst /results/,/logs/,$(LAYOUT_RESULTS))/ SCAN_DIR=$(BUILD)/scan-eco \
 	  || { echo "FAIL scan-shift of the ECO netlist"; status=1; }; \
+	$(MAKE) --no-print-directory spares SPARES_DEF=$(ECO_DEF) SPARES_BASE=$(LAYOUT_FINAL_DEF) \
+	  || { echo "FAIL spares of the ECO"; status=1; }; \
 	exit $$status
 
 # Every part runs even after one fails, and the target fails at the end.
 signoff: finish eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -v || status=1; \
-	for check in own-checks scan-shift xprop sram-slew check-model; do \
+	for check in own-checks scan-shift xprop sram-slew check-model spares; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -v || status=1; \

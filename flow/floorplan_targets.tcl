@@ -46,6 +46,24 @@ set ::driver_distance 100.0
 set ::scan_chain_count 10
 set ::scan_chain_spread 1                 ;# longest chain minus shortest, in flops
 
+# SPARES
+# Kind, master and count in each cluster. Every master is one that the kit
+# update keeps. The reach leaves 10 um of the 200 um target for the spread
+# of a cluster's own cells round its point.
+set ::spare_kinds {
+  nand2 sky130_fd_sc_hd__nand2_2  2
+  nor2  sky130_fd_sc_hd__nor2_2   2
+  inv   sky130_fd_sc_hd__inv_2    2
+  a21oi sky130_fd_sc_hd__a21oi_2  1
+  o21ai sky130_fd_sc_hd__o21ai_2  1
+  mux2  sky130_fd_sc_hd__mux2_2   1
+  buf   sky130_fd_sc_hd__buf_8    1
+  dff   sky130_fd_sc_hd__dfrtp_2  1
+  diode sky130_fd_sc_hd__diode_2  1
+}
+set ::spare_tie sky130_fd_sc_hd__conb_1
+set ::spare_reach 190.0
+
 # LAYERS
 set ::signal_layers {met1 met2 met3 met4}
 set ::grid_layers {met1 met4 met5}

@@ -25,7 +25,7 @@ LAYOUT_WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(if $(OPENROAD_EXE),$(OPENROAD_E
 
 LAYOUT_FLOORPLAN_INPUTS := $(LAYOUT_CONFIG) $(LAYOUT_SDC) \
   $(addprefix $(CURDIR)/flow/,floorplan_targets.tcl sram_query.tcl floorplan.tcl tapcell.tcl pdn.tcl scan_swap.tcl fastroute.tcl)
-LAYOUT_PLACE_INPUTS := $(addprefix $(CURDIR)/flow/,sram_cells.tcl scan_query.tcl sram_neighbours.tcl unit_guides.tcl global_place.tcl scan_stitch.tcl pins.tcl release.tcl)
+LAYOUT_PLACE_INPUTS := $(addprefix $(CURDIR)/flow/,sram_cells.tcl scan_query.tcl sram_neighbours.tcl unit_guides.tcl global_place.tcl spares.tcl scan_stitch.tcl pins.tcl release.tcl)
 LAYOUT_CTS_INPUTS := $(addprefix $(CURDIR)/flow/,sram_query.tcl cts.tcl post_cts.tcl)
 LAYOUT_GRT_INPUTS := $(addprefix $(CURDIR)/flow/,global_route.tcl antennas.tcl)
 

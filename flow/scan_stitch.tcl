@@ -1,5 +1,6 @@
 source $::env(HOOK_DIR)/floorplan_targets.tcl
 source $::env(HOOK_DIR)/scan_query.tcl
+source $::env(HOOK_DIR)/spares.tcl
 
 # SCAN STITCHING
 # After the first global placement every scan flop has a location. The flops

@@ -30,6 +30,7 @@ proc area_um2 {master} {
 # CELL AND MACRO AREA
 set cell_area 0.0
 set scan_area 0.0
+set spare_area 0.0
 set macro_sizes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -38,6 +39,10 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [area_um2 $master]}]
     continue
   }
   set cell_area [expr {$cell_area + [area_um2 $master]}]
@@ -140,6 +145,12 @@ puts [format "Core %.2f x %.2f um (%.3f mm2), die %.2f x %.2f um (%.3f mm2, %.3f
   [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
   [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0) / 1e6}] [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]]
 puts [format "Starting utilization: %.1f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $::target_utilization}]]
+# Spare cells serve no function of this revision, so the target's figure
+# leaves them out. They exist from the first placement on.
+if {$spare_area > 0} {
+  puts [format "Spare cells: %.0f um2, starting utilization with them %.1f%%" \
+    $spare_area [expr {100 * ($total_cells + $spare_area) / $free}]]
+}
 puts [format "Outline for the target: core %.2f x %.2f um (columns need %.2f um of width)" $width $height $column_width]
 puts [format "  export DIE_AREA = 0 0 %.2f %.2f" [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}]]
 puts [format "  export CORE_AREA = %.2f %.2f %.2f %.2f" $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
