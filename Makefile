@@ -67,6 +67,9 @@ include flow/views.mk
 include flow/eco.mk
 include flow/budget.mk
 include flow/spares.mk
+include flow/metal_sources.mk
+include tools/metal.mk
+include flow/metal.mk
 
 # The floorplan's input stamp reads the netlist, so from an empty build
 # folder synthesis runs first.
@@ -84,6 +87,10 @@ bench:
 
 model-check:
 	python3 model/test_model.py
+
+# The metal revision's testbench, coverage and mutants, on its changed RTL.
+metal-function: metal-sources
+	signoff run $(METAL_SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/metal-function
 
 # The kit's SRAM models print every access, so the four-state check runs
 # copies with the messages turned off.
@@ -195,7 +202,27 @@ eco-checks: eco
 	  || { echo "FAIL spares of the ECO"; status=1; }; \
 	exit $$status
 
+# The metal revision's own checks: the spares that it used and left, the
+# layers that it changed, the scan shift through its chains and the changed
+# model's tests.
+METAL_SIGNOFF_CONFIG = signoff/$(DESIGN)_metal.toml
+METAL_SCAN_LOG_DIR = $(METAL_DIR)/layout/scan/
+
+metal-checks: metal
+	status=0; \
+	for check in metal-layers metal-model-check; do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory spares SPARES_DEF=$(METAL_DEF) SPARES_BASE=$(ECO_DEF) \
+	  || { echo "FAIL spares of the metal revision"; status=1; }; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(METAL_NETLIST) \
+	  SCAN_LOG_DIR=$(METAL_SCAN_LOG_DIR) SCAN_DIR=$(BUILD)/scan-metal \
+	  || { echo "FAIL scan-shift of the metal netlist"; status=1; }; \
+	exit $$status
+
 # Every part runs even after one fails, and the target fails at the end.
+# The metal revision is built after the other two are signed off, so that
+# a failure in its build leaves their verdicts standing.
 signoff: finish eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -v || status=1; \
@@ -204,9 +231,15 @@ signoff: finish eco
 	done; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -v || status=1; \
 	$(MAKE) --no-print-directory eco-checks || { echo "FAIL eco-checks"; status=1; }; \
+	if $(MAKE) --no-print-directory metal-sources metal; then \
+	  signoff run $(METAL_SIGNOFF_CONFIG) -v || status=1; \
+	  $(MAKE) --no-print-directory metal-checks || { echo "FAIL metal-checks"; status=1; }; \
+	else \
+	  echo "FAIL metal: the metal revision was not built"; status=1; \
+	fi; \
 	exit $$status
 
-.PHONY: signoff eco-checks
+.PHONY: signoff eco-checks metal-checks
 
 # TOOLS PRESENT
 tools-present:
@@ -217,15 +250,16 @@ tools-present:
 .PHONY: tools-present
 
 # CONTINUOUS INTEGRATION
-# The model, the testbench, coverage and mutants under signoff, synthesis
-# and its equivalence, the layout through detailed routing with its checks
+# The model, the testbench, coverage and mutants under signoff, the same
+# for the metal revision's changed RTL and model, synthesis and its
+# equivalence, the layout through detailed routing with its checks
 # and the equivalence of the routed netlist, the early sign-off of the
 # placed design, the scan shift through every chain, the four-state reset
 # check, our own floorplan and scan checks, and the kit update's views with
 # the ECO and its count.
-ci: tools-present model-check bench synth equivalence early own-checks layout-checks equivalence-final scan-shift xprop sram-slew kit-update-check eco-count
+ci: tools-present model-check bench metal-model-check metal-function synth equivalence early own-checks layout-checks equivalence-final scan-shift xprop sram-slew kit-update-check eco-count
 
-.PHONY: bench model-check early own-checks layout-checks ci
+.PHONY: bench model-check metal-function early own-checks layout-checks ci
 
 # CLEAN
 

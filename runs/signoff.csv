@@ -3,34 +3,34 @@ longyan_ec,bench_cancellation_db,18.72
 longyan_ec,bench_cycles,42686
 longyan_ec,bench_latency_cycles,8112
 longyan_ec,bench_output_interval_cycles,13
-longyan_ec,cell_area_um2,1.00367e+06
+longyan_ec,cell_area_um2,1.0272e+06
 longyan_ec,core_area_um2,5.73873e+06
 longyan_ec,die_area_um2,5.79239e+06
-longyan_ec,excepted_endpoints,1402
+longyan_ec,excepted_endpoints,1394
 longyan_ec,exceptions,5
-longyan_ec,hold_slack_ns,0.116415
+longyan_ec,hold_slack_ns,0.107241
 longyan_ec,max_delays_ns,28.167
 longyan_ec,period_ns,9.389
-longyan_ec,power_mw,213.083
-longyan_ec,setup_slack_ns,0.487363
+longyan_ec,power_mw,213.075
+longyan_ec,setup_slack_ns,0.502067
 longyan_ec,synth_cells,82872
-longyan_ec,timed_endpoints,62778
-longyan_ec,wire_length_um,4.87921e+06
+longyan_ec,timed_endpoints,62774
+longyan_ec,wire_length_um,4.87474e+06
 longyan_ec_eco,bench_cancellation_db,18.72
 longyan_ec_eco,bench_cycles,42686
 longyan_ec_eco,bench_latency_cycles,8112
 longyan_ec_eco,bench_output_interval_cycles,13
-longyan_ec_eco,cell_area_um2,1.00495e+06
+longyan_ec_eco,cell_area_um2,1.02849e+06
 longyan_ec_eco,core_area_um2,5.73873e+06
 longyan_ec_eco,die_area_um2,5.79239e+06
-longyan_ec_eco,eco_cells_changed_pct,0.453744
-longyan_ec_eco,excepted_endpoints,1402
+longyan_ec_eco,eco_cells_changed_pct,0.481849
+longyan_ec_eco,excepted_endpoints,1394
 longyan_ec_eco,exceptions,5
-longyan_ec_eco,hold_slack_ns,0.135848
+longyan_ec_eco,hold_slack_ns,0.138248
 longyan_ec_eco,max_delays_ns,28.167
 longyan_ec_eco,period_ns,9.389
-longyan_ec_eco,power_mw,215.05
-longyan_ec_eco,setup_slack_ns,0.356088
+longyan_ec_eco,power_mw,215.036
+longyan_ec_eco,setup_slack_ns,0.362702
 longyan_ec_eco,synth_cells,82872
-longyan_ec_eco,timed_endpoints,62778
-longyan_ec_eco,wire_length_um,4.88017e+06
+longyan_ec_eco,timed_endpoints,62774
+longyan_ec_eco,wire_length_um,4.87565e+06

@@ -1,0 +1,139 @@
+# SPARE FLOP CLOCK AND CHAIN
+# A spare flop stands with its clock and scan inputs tied off. Once used it
+# takes the clock leaf of the nearest chain flop on its register's clock,
+# and a spare mux2 in front of its D makes it a scan flop that is stitched
+# into that flop's chain right behind it. In func scan_en holds the mux on
+# the new logic, so the function is unchanged; in shift the chain runs
+# through the spare.
+source [file join [file dirname [info script]] scan_query.tcl]
+
+# Each chain is traced back from its scan output to its scan input, through
+# the scan output's AND, lockup latches and the buffers and delay cells
+# that hold repair put on the chain.
+proc chain_flops {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set flops {}
+  for {set step 0} {$step < 100000} {incr step} {
+    if {[llength [$net getBTerms]] > 0 && [[$block findBTerm "scan_in\[$chain\]"] getNet] eq $net} {
+      return [lreverse $flops]
+    }
+    set source [driver $net]
+    if {$source eq "NULL" || [string match *dbBTerm* $source]} {
+      error "METAL scan: chain $chain does not lead back to scan_in\[$chain\]"
+    }
+    set inst [$source getInst]
+    set master [$inst getMaster]
+    if {[$inst findITerm SCD] ne "NULL"} {
+      lappend flops $inst
+      set net [[$inst findITerm SCD] getNet]
+    } elseif {[string match *dlxtn* [$master getName]]} {
+      set net [[$inst findITerm D] getNet]
+    } elseif {[string match scan_out_gate_* [$inst getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[single_input $master]} {
+      set net [[$inst getFirstInput] getNet]
+    } else {
+      error "METAL scan: chain $chain passes [$inst getName]"
+    }
+  }
+  error "METAL scan: chain $chain does not end"
+}
+
+proc chain_of_flops {} {
+  set block [ord::get_db_block]
+  set chains [dict create]
+  for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+    dict set chains $chain [chain_flops $chain]
+  }
+  return $chains
+}
+
+# The chain flop nearest the spare whose clock has the reference register's
+# root, and whose Q feeds one scan input and no lockup latch or scan output.
+proc chain_neighbour {spare root} {
+  set best ""
+  set best_distance 0
+  set roots [dict create]
+  foreach inst [scan_flops [ord::get_db_block]] {
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} {
+      continue
+    }
+    if {![dict exists $roots [$clock getName]]} {
+      dict set roots [$clock getName] [net_root $clock]
+    }
+    if {[dict get $roots [$clock getName]] ne $root} {
+      continue
+    }
+    set q [[$inst findITerm Q] getNet]
+    if {$q eq "NULL"} {
+      continue
+    }
+    set next {}
+    set blocked 0
+    foreach iterm [$q getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set load [$iterm getInst]
+      if {$pin eq "SCD"} {
+        lappend next $load
+      } elseif {[string match *dlxtn* [[$load getMaster] getName]] || [string match scan_out_gate_* [$load getName]]} {
+        set blocked 1
+      }
+    }
+    if {$blocked || [llength $next] != 1} {
+      continue
+    }
+    set gap [distance [center $inst] [center $spare]]
+    if {$best eq "" || $gap < $best_distance} {
+      set best [list $inst [lindex $next 0]]
+      set best_distance $gap
+    }
+  }
+  if {$best eq ""} {
+    error "METAL scan: no chain flop on the clock of [$spare getName]'s register"
+  }
+  return $best
+}
+
+proc hook_spare_flop {spare reference} {
+  set root [net_root [[$reference findITerm CLK] getNet]]
+  lassign [chain_neighbour $spare $root] previous next
+
+  # Clock: the neighbour's own leaf, so shift between the two sees no skew.
+  move_pin [$spare findITerm CLK] [[$previous findITerm CLK] getNet]
+
+  # Scan mux: A0 the new logic, A1 the chain, S the neighbour's scan enable.
+  set mux [take_spare mux2 [center $spare]]
+  set data [[$spare findITerm D] getNet]
+  set scan_data [odb::dbNet_create [ord::get_db_block] "metal_scan_d_[$spare getName]"]
+  lappend ::created [$scan_data getName]
+  move_pin [$mux findITerm A0] $data
+  move_pin [$mux findITerm A1] [[$previous findITerm Q] getNet]
+  move_pin [$mux findITerm S] [[$previous findITerm SCE] getNet]
+  move_pin [$mux findITerm X] $scan_data
+  move_pin [$spare findITerm D] $scan_data
+
+  # Chain: the next flop's scan input moves to the spare's Q.
+  move_pin [$next findITerm SCD] [[$spare findITerm Q] getNet]
+  puts [format "METAL scan: %s behind %s and ahead of %s, scan mux %s, %.1f um from the neighbour" \
+    [$spare getName] [$previous getName] [$next getName] [$mux getName] \
+    [um [distance [center $spare] [center $previous]]]]
+  return $previous
+}
+
+# CHAIN LENGTHS
+# Printed as the stitching prints them, for the scan shift simulation.
+proc write_chain_lengths {chains grown file} {
+  set handle [open $file w]
+  dict for {chain flops} $chains {
+    set length [llength $flops]
+    foreach previous $grown {
+      if {[lsearch -exact $flops $previous] >= 0} {
+        incr length
+      }
+    }
+    puts $handle "Scan: chain $chain has $length flops"
+  }
+  close $handle
+}
