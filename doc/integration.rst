@@ -361,3 +361,23 @@ is +1.494 ns and hold +0.136 ns. On the workload its power is 215.1 mW
 against the frozen design's 213.1 mW. The ECO's own repair reads its
 timing on the router's extraction, on which its summary gives setup
 +0.189 ns at ss.
+
+Spare cells and metal revision 1
+--------------------------------
+
+Both databases hold 97 clusters of spare cells (1,261 cells, 10,559 um2,
+1.25% of the placed cells), so that a later change of function costs the
+metal masks alone. Every placed logic cell stands within 200 um of a full
+cluster. The spares' inputs are tied to a tie cell of their cluster and
+their outputs are open, so they draw leakage only, and their flops'
+clocks are tied off. ``make spares`` reports them.
+
+Metal revision 1 (``longyan_ec_metal``) is made on the kit-update
+database and is the one the chip is built from. It adds STATUS.CLIPPED
+and reads ID 0x4C590101 (interface, Register map). It changes no cell,
+fill, pin, port, strap or outline of the kit-update database, only wires
+and vias from mcon to met4, so the chip needs no change at the boundary:
+the pin order, the supplies, the clocks and the budgets above hold as
+they are, and only the views change. ``make metal-views`` writes them
+into ``build/handoff/longyan_ec_metal`` under the name longyan_ec_metal.
+

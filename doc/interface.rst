@@ -191,7 +191,8 @@ port has no AxPROT signals.
      - RO
      - clk
      - 0
-     - bit 0 ENABLED, bit 1 CLEARING, bit 2 RUNNING (grid set)
+     - bit 0 ENABLED, bit 1 CLEARING, bit 2 RUNNING (grid set), bit 3
+       CLIPPED (metal revision 1 and later, else 0)
    * - 0x010
      - RX_MISSING
      - RO
@@ -220,8 +221,8 @@ port has no AxPROT signals.
      - ID
      - RO
      - aclk
-     - 0x4C590100
-     - block identifier and version
+     - 0x4C590100 (base), 0x4C590101 (metal revision 1)
+     - block identifier and version, bits 7:0 the metal revision
    * - 0x024
      - SCRATCH
      - RW
@@ -242,6 +243,19 @@ bytes that a write changes, for registers and coefficients alike. The
 coefficients must be loaded before the canceller is enabled; they are kept
 through a clearing pass, through aresetn and through rst_n, whose
 synchronized assertion never cuts a macro access short.
+
+CLIPPED (metal revision 1) is set by an output sample whose I or Q half
+(tx_data[31:16] or tx_data[15:0]) is -32768 (0x8000) or 32767 (0x7FFF). It
+reads 1 from the clk cycle after the cycle in which tx_valid carries that
+sample, so a STATUS read whose address is taken after that cycle returns
+it. It holds through a disable and is cleared, like the counts, when a
+clearing pass starts (a CTRL write with CLEAR = 1, or ENABLE rising) and by
+rst_n. Software can therefore read it after a run and before the next
+enable. If a clearing pass starts in the cycle in which a full-scale sample
+leaves, the clear wins and CLIPPED reads 0 afterwards. The ports cannot
+produce this case, because tx_valid is high at most once after ENABLE falls
+and a clear needs a further CTRL write, which the clk domain cannot take on
+the next edge.
 
 Enable, disable and clear
 -------------------------

@@ -185,6 +185,12 @@ grid. fft_a and fft_s are written before they are read in every frame and
 are not cleared. Disabling the canceller stops every engine at once; the
 next enable clears again, so nothing of an earlier run reaches the output.
 
+From metal revision 1 on, the start of a clearing pass also sets the clip
+flag (STATUS.CLIPPED) to zero, with the four slip counts. Both keep their
+values while the canceller is disabled, and when a clearing pass starts in
+the same cycle as an event that would count or set the flag, the clear
+wins.
+
 Synthesis bank
 --------------
 
@@ -213,6 +219,11 @@ The reference model (``model/``) is bit-exact to the arithmetic above.
 missing sample), MU, DELTA and the prototype, and returns ``out[p]``. It runs
 10,000 slots in about 0.2 s. ``python3 model/gen_cases.py`` writes the vectors
 in ``tests/cases`` and ``python3 model/test_model.py`` checks the model.
+From metal revision 1 on, ``ec_model.clipped`` gives CLIPPED after a
+sequence of output words. For each clearing pass it takes the index of the
+last word that left before the pass or in the cycle in which it started,
+since the pass wins over a word of its own cycle. The change is a patch in
+``eco/metal``, as the Metal revision section describes.
 
 We design the prototype by a Levenberg-Marquardt fit that starts from a
 Kaiser-windowed sinc (cutoff at half a band, beta 4). With the subbands
@@ -426,8 +437,9 @@ Clocks, resets and modes
   release, so every flop leaves or enters reset just after a clock edge
   and the reset arcs are timed as recovery and removal. In scan mode the
   synchronizers are bypassed.
-- Every setting (enable, mu, delta) and every status count lives once, in
-  the clk domain, reset only by rst_n. The AXI slave in the aclk domain
+- Every setting (enable, mu, delta), every status count and the clip
+  flag of metal revision 1 live once, in the clk domain, reset only by
+  rst_n. The AXI slave in the aclk domain
   reaches them through a request and acknowledge handshake, and the clk
   domain takes the request and its address and data on the same edge.
   A reset of one domain therefore never leaves two copies that disagree.
@@ -464,8 +476,9 @@ Units
      - Memories
    * - u_frame
      - ec_frame_ctrl
-     - sample grid, slot capture of both streams, slip counts, frame
-       counter, engine starts, clearing pass
+     - sample grid, slot capture of both streams, slip counts, clip flag
+       (metal revision 1, from the tx port registers), frame counter,
+       engine starts, clearing pass
      - none
    * - u_analysis
      - ec_analysis
@@ -1038,6 +1051,108 @@ comes from filling the leaves and not from the regions. It would be about
 before timing-driven placement, which otherwise splits the net again. We
 leave the tree as placement builds it.
 
+Spare cells
+-----------
+
+A change of function found after the masks are made should cost the metal
+masks alone, so the layout carries spare cells from its first placement
+on. They serve no function of this revision. Each cluster holds one tie
+cell (conb_1) and these spares, every one a cell that the kit update
+keeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - Use
+   * - nand2, nor2
+     - nand2_2, nor2_2
+     - 2 each
+     - any logic
+   * - inv
+     - inv_2
+     - 2
+     - polarity, small repeater
+   * - a21oi, o21ai
+     - a21oi_2, o21ai_2
+     - 1 each
+     - AND-OR and OR-AND terms in one stage
+   * - mux2
+     - mux2_2
+     - 1
+     - select, XOR with an inverter
+   * - buf
+     - buf_8
+     - 1
+     - repeater for a long new net
+   * - dff
+     - dfrtp_2
+     - 1
+     - a new register with reset
+   * - diode
+     - diode_2
+     - 1
+     - antenna protection of a new net
+
+The kinds cover small changes in general: a new flag or count bit, a
+changed decode or constant, a gated term. Two-input gates and the one-stage
+AND-OR forms map any such cone, the multiplexer also gives an XOR, buf_8
+drives a net across the band, and a diode protects a long new wire on the
+gate that it reaches. mux2_1, mux2i_1, mux4_1, clkbuf_1 and the delay cells
+are left out because the kit update bans them.
+
+``flow/spares.tcl`` places the clusters right after the first global
+placement. It reads the rows of the block, which the floorplan cut round
+the SRAMs, so that the rows found are exactly where logic can stand (the band, the five gaps and the edge strips). The
+cluster points lie on a lattice turned by 45 degrees, whose diamonds have a
+Manhattan radius of 190 um. Each diamond that holds rows gets a cluster at
+its row point nearest its centre, clusters are added where a gap or strip
+is still out of reach, and a cluster whose every row point is in another's
+reach is taken out again. Each cluster's cells are packed on the free
+sites nearest its point and locked, so the second global placement and
+legalization place the logic round them. The 10 um left of the 200 um
+target covers a cluster's own spread.
+
+- Every input of a spare gate, and every diode, is tied to its cluster's
+  tie cell. Gates, diodes and tie cells are dont_touch, so repair neither
+  sizes nor removes them.
+- The spare flop (dfrtp_2) has its clock, D and reset tied off (clock and
+  D low, RESET_B high) and is no sink of the tree. A change that uses it
+  joins its clock pin, in metal, to the nearest leaf net of clk's
+  free-running tree, so the tree gains one sink and keeps its cells. We
+  first made the spare flops sinks of clk's tree, which needs no clock
+  wiring when one is used, but 97 sinks spread over the die took the tree
+  from 8 to 11 levels to 10 to 14 and clk's mean insertion delay at ss
+  from 3.43 to 4.02 ns (run 26), past the 3.48 ns that this release must
+  hold. Hung on the nearest free-running net after the tree was built, they
+  would sit 340 um from it on average and up to 1.1 mm, because clk's
+  free-running registers (644 of 13,100) lie in the band.
+- The spare flops are no scan twins and join no chain, because a chain
+  through a flop with a tied clock would not shift, and sign-off found
+  the next flops' scan inputs unconstrained when we tried it. A change
+  that uses a spare flop puts a spare mux2 of the cluster in front of its
+  D, with scan_en as its select, and stitches it into the chain of the
+  nearest chain flop on the same clock, right behind that flop, whose
+  clock leaf it also takes. The used flop is then a mux-D scan flop,
+  shifted and captured like any other, and that chain grows by one flop.
+- The kit-update ECO swaps no spare, because no spare kind is banned, and
+  it moves none, because they are locked.
+
+The frozen layout holds 97 clusters of 13 cells, 1,261 cells and
+10,559 um2 in all (1.25% of the 101,031 placed cells). The farthest
+placed logic cell is 200.0 um from a full cluster (run 26), which leaves
+no margin: the reach of 190 um is measured to sample points 20 um apart
+on the rows' middle lines. The starting utilization is 47.3% without the
+spares, the specification's figure, and 47.9% with them.
+
+``make spares`` counts the spares by kind, finds the largest distance from
+a placed logic cell to a full cluster, and, given a base DEF, the spares
+that a change used and those left by kind. It fails when a cluster lacks a
+kind, when a cell is farther than 200 um from a full cluster, or when a
+change leaves fewer than half of any kind unused.
+
 Kit update
 ----------
 
@@ -1067,8 +1182,8 @@ ECO
 
 The frozen design's RTL, constraints and layout scripts stay as they are,
 and ``make eco`` takes its routed database onto the updated kit
-(``flow/eco.tcl``). No RTL or test change is needed, so ``eco/`` holds no
-patch.
+(``flow/eco.tcl``). The kit update needs no RTL or test change. ``eco/``
+holds the patches of the metal revision (Metal revision).
 
 - Every banned cell is swapped by a fixed map to a cell of the same
   function that the release keeps: mux2_1 to mux2_2, mux2i_1 to mux2i_2,
@@ -1103,3 +1218,56 @@ to the frozen database in its [frozen] table. Its own goal bounds the
 cells added, removed and moved over the placed cells to 5%. Sign-off's
 moved count also holds the swapped cells that moved, so that goal is the
 stricter of the two.
+
+Metal revision
+--------------
+
+Metal revision 1 changes the function on the kit-update database, the
+one that the chip is built from, in metal alone: STATUS gains CLIPPED and
+ID reads 0x4C590101 (interface, Register map). The frozen RTL, the locked
+testbench and the vectors stay as they are, so ``make`` still rebuilds the
+frozen database and its ECO. The change stands as three patches in
+``eco/metal`` (RTL, testbench and model) that ``make metal-sources``
+applies to a copy under ``build/metal/src``. ``eco/metal/design.json``
+describes that copy, and ``signoff/longyan_ec_metal.toml`` signs it off
+on the updated kit.
+
+``make metal`` runs the stages, each on the database that the one before
+saved:
+
+- ``metal-synth`` synthesizes the changed RTL with the frozen design's
+  script and settings. Its netlist is the reference of the equivalence
+  checks.
+- ``metal-patch`` (``scripts/metal_patch.py``) sweeps a miter of the kit
+  update's netlist and the new one to find the registers whose next state
+  differs and the new ones, and confirms each. For a changed register it
+  writes two candidates, the new cone and the new D as a function of the
+  old D net, for a new register the cone. Each candidate is mapped onto
+  the spare kinds alone and the smaller goes into ``patch.json``. Existing
+  nets with the function that a cone needs are reused.
+- ``metal-patch-check`` applies the patch to a text copy of the kit
+  update's netlist and proves it equal to the changed RTL.
+- The edit (``flow/metal_edit.tcl``) gives each gate of the patch a free
+  spare of its kind, placing the patch's gates by the half perimeter of
+  their nets, moves the spares' pins from their tie nets and reconnects
+  the changed registers' D pins. A used spare flop takes the clock leaf of
+  the nearest chain flop on its register's clock, and a spare mux2 in
+  front of its D makes it a scan flop that is stitched into that flop's
+  chain right behind it (``flow/metal_scan.tcl``).
+- The route (``flow/metal_route.tcl``) routes the changed nets with every
+  other net held, and lets the router move a neighbour only where the held
+  wiring leaves a violation.
+- The repair (``flow/metal_repair.tcl``) extracts at ss and ff with the
+  updated rules, times both modes, checks slew, load, fanout and antennas,
+  and repairs by connecting free spares only: a diode on a net whose
+  antenna ratio is over, a buf_8 on a net over its slew or load.
+- Every stage compares every cell with the kit-update database and fails
+  on a cell added, removed, moved or resized. Fill is not placed again.
+- ``metal-layers`` (``scripts/gds_layers.py``) compares the two GDS files
+  layer by layer, and ``metal-views`` writes the hand-off views.
+
+The [frozen] table of ``signoff/longyan_ec_metal.toml`` starts from the
+kit-update DEF and keeps the base layers (the same cells in the same
+places, fill too), pins, pin order, outline and ports. The clock tree is
+not kept, because the used spare flop becomes a sink of a leaf.
+

@@ -90,6 +90,16 @@ cell can sit 10 um beside a sample point and a cluster's cells spread a
 few micrometres round its point. The margin is therefore nil, not the
 10 um that the reach was meant to leave.
 
+A third build, not adopted, followed the review (design review DR-52
+and DR-54): three nand2 and three nor2 per cluster, scan-twin spare flops
+with every input tied, and a reach of 185 um, 98 clusters of 15 cells.
+Its placement came out differently enough that the tree builder made
+1,146 cells in 10 to 13 levels (912 in 9 to 12 for the adopted build),
+and sign-off read clk's mean insertion at ss as 3.530 ns, setup +0.441 ns
+and hold +0.098 ns at ff. We kept the second build, whose tree holds the
+3.48 ns, and answered DR-52 in the metal change instead (a spare mux2 in
+front of the used flop's D).
+
 Kit-update ECO on the spared layout
 -----------------------------------
 
