@@ -89,7 +89,8 @@ model-check:
 	python3 model/test_model.py
 
 # The metal revision's testbench, coverage and mutants, on its changed RTL.
-metal-function: metal-sources
+# Its configuration names the updated kit's views, which are made first.
+metal-function: metal-sources kit-update $(ECO_BANNED_LIB)
 	signoff run $(METAL_SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/metal-function
 
 # The kit's SRAM models print every access, so the four-state check runs
