@@ -93,10 +93,14 @@ metal-patch-check-fault: $(METAL_PATCH)
 	@echo "PASS the metal patch check fails on a wrong patch"
 
 # ROUTER OPTIONS (laypnr)
-# The metal revision's routes leave antennas to the repair stage, which
-# answers them with spare diodes rather than new cells, and each route is
-# checked for opens and shorts by the router's own wiring check.
-METAL_ROUTE_OPTIONS ?= -skip_antennas
+# The router's own antenna cure adds diodes and repeaters, which a
+# metal-only change cannot take. With this option it cures antennas with
+# metal bridges alone, and the repair stage puts spare diodes on the rest.
+# With -skip_antennas the neighbours that the router moved kept their
+# antenna faults, and the repair found no spare diode near most of them.
+METAL_ROUTE_OPTIONS ?= -bridge_antennas
+
+# Opens, dead ends, rings and joints of the wiring, by metal alone.
 METAL_WIRING_CHECK ?= check_wiring
 
 .PHONY: metal-synth metal-patch metal-patch-check metal-patch-check-fault
