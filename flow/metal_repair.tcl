@@ -33,8 +33,8 @@ proc read_constraints {mode} {
 
 # THE CHANGE
 # The nets that the edit touched, and the register pins that the patch
-# drives. Only these are repaired: the rest of the design is as the kit
-# update ECO left it.
+# drives. Only these, and nets that the router moved, are repaired: the
+# rest of the design is as the kit update ECO left it.
 proc read_lines {path} {
   set file [open $path]
   set lines [split [string trim [read $file]] \n]

@@ -42,7 +42,8 @@ rcx = "$kit/rcx/rules.openrcx.sky130A.min.calibre"
 [frozen]
 start = "$eco/longyan_ec_eco.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-reason = "a metal-only change: the new logic is made of spare cells that the base layers already hold, so every cell, fill included, keeps its place and size, and pins, ports and the outline are what the chip connects to; the clock tree gains the used spare flop as a sink of a leaf, because spare flops wait with their clock tied off, so it is not held"
+layers = ["via4", "met5"]
+reason = "a metal-only change: the new logic is made of spare cells that the base layers already hold, so every cell, fill included, keeps its place and size, and pins, ports and the outline are what the chip connects to; the clock tree gains the used spare flop as a sink of a leaf, because spare flops wait with their clock tied off, so it is not held; via4 and met5 carry only the grid, which the change leaves alone"
 
 # MODES
 [[mode]]
