@@ -381,3 +381,10 @@ the pin order, the supplies, the clocks and the budgets above hold as
 they are, and only the views change. ``make metal-views`` writes them
 into ``build/handoff/longyan_ec_metal`` under the name longyan_ec_metal.
 
+Metal revision 1 is not ready for the masks: its sign-off on the updated
+kit (run 28) finds setup at ss 2.345 ns short into the new flag's flop,
+63 pins over the slew limit and 30 nets over the antenna ratio, so the
+chip must keep to the kit-update database until a later revision closes
+them. Hold (+0.137 ns at ff), power (215.2 mW), IR drop (0.119%), DRC,
+LVS and the port budgets are met.
+

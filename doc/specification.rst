@@ -1271,3 +1271,17 @@ kit-update DEF and keeps the base layers (the same cells in the same
 places, fill too), pins, pin order, outline and ports. The clock tree is
 not kept, because the used spare flop becomes a sink of a leaf.
 
+Metal revision 1 as built from a clean checkout (run 28) keeps every
+cell, fill cell, pin and grid shape of the kit-update database, changes
+only mcon, met1 to met4 and via to via3, is proved equal to its changed
+RTL, and passes DRC, LVS and its scan shift through all ten chains. It
+uses 110 spares and leaves at least half of each kind. It misses setup
+at ss by 2.345 ns into the CLIPPED flop, 63 pins of the change are over
+the slew limit, and 30 nets that the router moved break the antenna rule.
+The compare of the 32 tx port bits needs 61 nand2 and nor2, and with two
+of each per cluster they come from 15 clusters over 600 um, so its nets
+are too long for the spares' drive (run 27). The metal revision is
+therefore not ready for the masks. More two-input gates per cluster, a
+mapping over every logic kind of a cluster and spare buffers on the tx
+bits are the next steps.
+

@@ -50,7 +50,14 @@ Each run that decided something has a short record here.
 - ``25-release-1-3.rst``: release 1.3, the two clean sign-offs that failed
   (crossings, the RTL check) and their fixes, ``make signoff`` and
   ``signoff run --release`` from a clean checkout, and CI
-- ``signoff.csv``: the figures of run 25's build (``longyan_ec`` and
+- ``26-spare-cells.rst``: spare clusters in the frozen layout, why their
+  flops are not clock sinks, and the kit update ECO on the spared layout
+- ``27-metal-revision.rst``: metal revision 1 in spare cells and wiring on
+  the kit-update database, and why it misses timing
+  (``27-metal-changes.png``: the used spares and the new nets)
+- ``28-release-1-4.rst``: release 1.4, ``make signoff`` and ``signoff run
+  --release`` from a clean checkout with the three configurations, and CI
+- ``signoff.csv``: the figures of run 26's build (``longyan_ec`` and
   ``longyan_ec_eco``), written by the sign-off command (``--record``)
 
 RTL freeze

@@ -45,3 +45,11 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 25,2026-12-25,signoff (clean clone of b136a4e; rtl check failed),0.436,0,0.121,,0,1029407,b136a4e
 25,2026-12-25,signoff (clean clone),0.487,0,0.116,,0,1003671,91a5dde
 25,2026-12-25,eco signoff (clean clone),0.356,0,0.136,,0,1004945,91a5dde
+26,2026-12-25,signoff slack (spare flops as clock sinks; not adopted),0.461,0,0.121,,0,,
+26,2026-12-25,signoff slack (spare flops tied off; adopted),0.502,0,0.107,,0,1027200,63deeed
+26,2026-12-25,eco signoff slack (spare flops tied off),0.363,0,0.138,,0,1028490,63deeed
+26,2026-12-25,signoff slack (3 nand2 and 3 nor2 per cluster; not adopted),0.441,0,0.098,,0,,
+27,2026-12-25,metal revision route and repair (new nets on met1 to met4),-7.986,,0.144,,0,,b40748f
+28,2026-12-25,signoff (clean clone),0.502,0,0.107,,0,1027198,0ff0c02
+28,2026-12-25,eco signoff (clean clone),0.363,0,0.138,,0,1028488,0ff0c02
+28,2026-12-25,metal revision signoff (clean clone),-2.345,-2.345,0.137,,0,1028488,0ff0c02
