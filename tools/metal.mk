@@ -33,7 +33,7 @@ $(METAL_SPARE_LIB): $(SLOW_LIB) scripts/metal_patch.py
 METAL_MAP_OPTIONS = --goal area --effort 4
 
 METAL_PATCH_INPUTS = scripts/metal_patch.py tools/metal.mk $(METAL_BASE_NETLIST) \
-  $(METAL_SYNTH_DIR)/$(DESIGN).v $(SLOW_LIB) $(SRAM_LIBS)
+  $(METAL_SYNTH_DIR)/$(DESIGN).v $(SLOW_LIB) $(SRAM_LIBS) $(METAL_FORMS) $(METAL_FORM_FILES)
 
 $(METAL_PATCH_DIR)/inputs.sha256: FORCE | metal-synth $(SRAM_LIBS)
 	$(call content_stamp,$(METAL_PATCH_INPUTS),$(METAL_MAP_OPTIONS))
@@ -41,7 +41,7 @@ $(METAL_PATCH_DIR)/inputs.sha256: FORCE | metal-synth $(SRAM_LIBS)
 $(METAL_PATCH): $(METAL_PATCH_DIR)/inputs.sha256 $(METAL_SPARE_LIB)
 	rm -rf $(METAL_PATCH_DIR)/mapped $@
 	python3 scripts/metal_patch.py derive --base $(METAL_BASE_NETLIST) --new $(METAL_SYNTH_DIR)/$(DESIGN).v \
-	  $(foreach lib,$(SLOW_LIB) $(SRAM_LIBS),--lib $(lib)) --out $(METAL_PATCH_DIR) \
+	  $(foreach lib,$(SLOW_LIB) $(SRAM_LIBS),--lib $(lib)) --out $(METAL_PATCH_DIR) $(addprefix --forms ,$(METAL_FORMS)) \
 	  > $(METAL_PATCH_DIR)/derive.log 2>&1 || { tail -n 20 $(METAL_PATCH_DIR)/derive.log; exit 1; }
 	@cat $(METAL_PATCH_DIR)/derive.log
 	mkdir -p $(METAL_PATCH_DIR)/mapped
