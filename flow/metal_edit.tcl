@@ -158,9 +158,343 @@ proc take_nearest {index point} {
   dict set chosen $index [take_spare [dict get [lindex $gates $index] kind] $point]
 }
 
+# CLUSTER GROUPS
+# Gates that the patch groups (a hand-mapped form) are placed together in
+# one cluster, so that their nets stay inside it and only the group's
+# inputs and outputs cross between clusters. Groups are taken in the order
+# of what is known of their nets, each into the cluster with enough free
+# spares of every kind that it needs and the least squared wire.
+set groups [dict create]
+set index 0
+foreach gate $gates {
+  if {[dict exists $gate group]} {
+    dict lappend groups [dict get $gate group] $index
+  }
+  incr index
+}
+
+proc cluster_of {inst} {
+  regexp {^spare_c([0-9]+)_} [$inst getName] -> cluster
+  return $cluster
+}
+
+proc net_users {name} {
+  global gates
+  set found {}
+  set index 0
+  foreach gate $gates {
+    dict for {pin peer} [dict get $gate pins] {
+      if {$peer eq $name && ![control_pin $gate $pin]} {
+        lappend found $index
+      }
+    }
+    incr index
+  }
+  return $found
+}
+
+set net_gates [dict create]
+foreach name [dict keys $fixed] {
+  dict set net_gates $name [net_users $name]
+}
+
+proc placed_length {name} {
+  global fixed chosen net_gates
+  set points [dict get $fixed $name]
+  foreach index [dict get $net_gates $name] {
+    if {[dict exists $chosen $index]} {
+      lappend points [center [dict get $chosen $index]]
+    }
+  }
+  if {[llength $points] < 2} {
+    return 0
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc group_nets {group} {
+  set names {}
+  foreach index [dict get $::groups $group] {
+    set gate [lindex $::gates $index]
+    dict for {pin name} [dict get $gate pins] {
+      if {$name ni {0 1} && ![control_pin $gate $pin]} {
+        lappend names $name
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# A net that a cell of the design drives counts four times: such drivers
+# are weak flops and gates sized for their old load, and no spare buffer
+# stands beside them, where a spare gate's net can still take one.
+set fixed_driver [dict create]
+foreach name [dict keys $fixed] {
+  set net [find_net $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set source [driver $net]
+  if {[string match *dbITerm* $source] && ![regexp {^spare_c} [[$source getInst] getName]]} {
+    dict set fixed_driver $name 1
+  }
+}
+
+# Beyond its reach such a net also pays for every micron over, steeply:
+# about 330 um of wire fill the 0.11 pF that a weak flop may drive at ss.
+# A spare gate's long net is left to the repair, which has a spare buffer
+# in each cluster.
+set reach_fixed 330.0
+
+proc group_cost {group} {
+  set total 0.0
+  foreach name [group_nets $group] {
+    set fixed [dict exists $::fixed_driver $name]
+    if {$::fixed_only && !$fixed} {
+      continue
+    }
+    set length [expr {[placed_length $name] / 1000.0}]
+    if {$fixed} {
+      set over [expr {max(0.0, $length - $::reach_fixed)}]
+      set total [expr {$total + 4.0 * $length * $length + 50.0 * $over * $over}]
+    } else {
+      set total [expr {$total + $length * $length}]
+    }
+  }
+  return $total
+}
+set fixed_only 0
+
+proc free_by_cluster {} {
+  set table [dict create]
+  dict for {kind insts} $::free {
+    foreach inst $insts {
+      dict lappend table [cluster_of $inst] $kind $inst
+    }
+  }
+  return $table
+}
+
+proc group_fits {group spares} {
+  set need [dict create]
+  foreach index [dict get $::groups $group] {
+    dict incr need [dict get [lindex $::gates $index] kind]
+  }
+  dict for {kind count} $need {
+    set have 0
+    foreach {peer inst} $spares {
+      if {$peer eq $kind} {
+        incr have
+      }
+    }
+    if {$have < $count} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc place_group {group spares} {
+  foreach index [dict get $::groups $group] {
+    set kind [dict get [lindex $::gates $index] kind]
+    set at -1
+    foreach {peer inst} $spares {
+      incr at 2
+      if {$peer eq $kind} {
+        break
+      }
+    }
+    set spares [lreplace $spares [expr {$at - 1}] $at]
+    dict set ::chosen $index $inst
+    dict set ::free $kind [lsearch -all -inline -not -exact [dict get $::free $kind] $inst]
+  }
+}
+
+proc release_group {group} {
+  foreach index [dict get $::groups $group] {
+    if {[dict exists $::chosen $index]} {
+      dict lappend ::free [dict get [lindex $::gates $index] kind] [dict get $::chosen $index]
+      dict unset ::chosen $index
+    }
+  }
+}
+
+# The best cluster for a group, with the group released first.
+proc best_cluster {group} {
+  release_group $group
+  set best ""
+  set best_cost 0
+  dict for {cluster spares} [free_by_cluster] {
+    if {![group_fits $group $spares]} {
+      continue
+    }
+    place_group $group $spares
+    set cost [group_cost $group]
+    release_group $group
+    if {$best eq "" || $cost < $best_cost} {
+      set best $cluster
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "METAL edit: no cluster has the free spares of group $group"
+  }
+  place_group $group [dict get [free_by_cluster] $best]
+  return $best
+}
+
+# Groups that weak drivers of the design feed go first, since they have
+# the fewest clusters within reach.
+proc group_known {group} {
+  set known 0
+  foreach name [group_nets $group] {
+    if {[dict exists $::fixed_driver $name]} {
+      incr known 4
+      continue
+    }
+    if {[llength [dict get $::fixed $name]] > 0} {
+      incr known
+      continue
+    }
+    foreach index [dict get $::net_gates $name] {
+      if {[dict exists $::chosen $index]} {
+        incr known
+        break
+      }
+    }
+  }
+  return $known
+}
+
+# First the groups that drivers of the design feed, on those nets alone,
+# with pairs trading clusters; then the rest by what is known of their nets.
+proc fixed_nets_of {group} {
+  set count 0
+  foreach name [group_nets $group] {
+    if {[dict exists $::fixed_driver $name]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc trade_pairs {names} {
+  global chosen groups
+  set traded 0
+  foreach first $names {
+    foreach second $names {
+      if {[string compare $first $second] >= 0} {
+        continue
+      }
+      set before [expr {[group_cost $first] + [group_cost $second]}]
+      set first_cluster [cluster_of [dict get $chosen [lindex [dict get $groups $first] 0]]]
+      set second_cluster [cluster_of [dict get $chosen [lindex [dict get $groups $second] 0]]]
+      release_group $first
+      release_group $second
+      if {[group_fits $first [cluster_spares $second_cluster]] && [group_fits $second [cluster_spares $first_cluster]]} {
+        place_group $first [cluster_spares $second_cluster]
+        place_group $second [cluster_spares $first_cluster]
+        if {[group_cost $first] + [group_cost $second] < $before} {
+          incr traded
+          continue
+        }
+        release_group $first
+        release_group $second
+      }
+      place_group $first [cluster_spares $first_cluster]
+      place_group $second [cluster_spares $second_cluster]
+    }
+  }
+  return $traded
+}
+
+proc cluster_spares {cluster} {
+  set table [free_by_cluster]
+  return [expr {[dict exists $table $cluster] ? [dict get $table $cluster] : {}}]
+}
+
+# Groups that the patch pins to a cluster go there first and stay.
+set pinned [expr {[dict exists $patch clusters] ? [dict get $patch clusters] : {}}]
+dict for {group cluster} $pinned {
+  if {![dict exists $groups $group]} {
+    error "METAL edit: the patch pins group $group, which it does not have"
+  }
+  set spares [cluster_spares $cluster]
+  if {![group_fits $group $spares]} {
+    error "METAL edit: cluster $cluster has not the free spares of group $group"
+  }
+  place_group $group $spares
+}
+set movable [lmap group [dict keys $groups] {expr {[dict exists $pinned $group] ? [continue] : $group}}]
+
+set fed {}
+foreach group $movable {
+  lappend fed [list [fixed_nets_of $group] $group]
+}
+set fed [lmap entry [lsort -integer -decreasing -index 0 [lsearch -all -inline -not -regexp $fed {^0 }]] {lindex $entry 1}]
+set fixed_only 1
+foreach group $fed {
+  best_cluster $group
+}
+for {set pass 0} {$pass < 10 && [trade_pairs $fed] > 0} {incr pass} {}
+set fixed_only 0
+
+set waiting [lmap group $movable {expr {$group in $fed ? [continue] : $group}}]
+while {[llength $waiting] > 0} {
+  set best ""
+  set best_known -1
+  foreach group $waiting {
+    set known [group_known $group]
+    if {$known > $best_known} {
+      set best $group
+      set best_known $known
+    }
+  }
+  best_cluster $best
+  set waiting [lsearch -all -inline -not -exact $waiting $best]
+}
+for {set pass 0} {$pass < 6} {incr pass} {
+  set moved 0
+  foreach group $movable {
+    set before [cluster_of [dict get $chosen [lindex [dict get $groups $group] 0]]]
+    if {[best_cluster $group] ne $before} {
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    break
+  }
+}
+
+# Pairs of groups then trade clusters while that lowers their squared wire.
+for {set pass 0} {$pass < 10} {incr pass} {
+  set traded [trade_pairs $movable]
+  foreach group $movable {
+    best_cluster $group
+  }
+  if {$traded == 0} {
+    break
+  }
+}
+
+dict for {group indices} $groups {
+  puts [format "METAL edit: group %s (%d spares) in cluster %s" $group [llength $indices] \
+    [cluster_of [dict get $chosen [lindex $indices 0]]]]
+}
+
 # Gates are taken in the order of what is known of their nets, so that a
 # gate between two new nets waits for a neighbour.
-set pending [lsearch -all [lrepeat [llength $gates] x] x]
+set pending {}
+set index 0
+foreach gate $gates {
+  if {![dict exists $gate group]} {
+    lappend pending $index
+  }
+  incr index
+}
 while {[llength $pending] > 0} {
   set best ""
   set best_known -1
@@ -253,6 +587,9 @@ set start_length [total_length]
 for {set pass 0} {$pass < 6} {incr pass} {
   set gain 0
   foreach index [lsort -integer [dict keys $chosen]] {
+    if {[dict exists [lindex $gates $index] group]} {
+      continue
+    }
     set kind [dict get [lindex $gates $index] kind]
     set own [dict get $chosen $index]
     set names [gate_nets $index]
@@ -269,7 +606,8 @@ for {set pass 0} {$pass < 6} {incr pass} {
     }
     dict set chosen $index $own
     foreach other [dict keys $chosen] {
-      if {$other == $index || [dict get [lindex $gates $other] kind] ne $kind} {
+      if {$other == $index || [dict get [lindex $gates $other] kind] ne $kind
+          || [dict exists [lindex $gates $other] group]} {
         continue
       }
       set both [concat $names [gate_nets $other]]

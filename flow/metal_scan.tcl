@@ -49,8 +49,34 @@ proc chain_of_flops {} {
   return $chains
 }
 
+# A register that drives an output port, itself or through up to three
+# buffers or inverters. It is never a spare flop's neighbour: the scan mux
+# would load its port net and the spare would share its clock leaf, both
+# against its port budget.
+proc port_register {q {depth 3}} {
+  if {[llength [$q getBTerms]] > 0} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$q getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || ![single_input [$load getMaster]]} {
+      continue
+    }
+    foreach output [$load getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [port_register [$output getNet] [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # The chain flop nearest the spare whose clock has the reference register's
-# root, and whose Q feeds one scan input and no lockup latch or scan output.
+# root, and whose Q feeds one scan input and no lockup latch or scan output,
+# nor a port.
 proc chain_neighbour {spare root} {
   set best ""
   set best_distance 0
@@ -67,7 +93,7 @@ proc chain_neighbour {spare root} {
       continue
     }
     set q [[$inst findITerm Q] getNet]
-    if {$q eq "NULL"} {
+    if {$q eq "NULL" || [port_register $q]} {
       continue
     }
     set next {}
@@ -101,7 +127,11 @@ proc hook_spare_flop {spare reference} {
   lassign [chain_neighbour $spare $root] previous next
 
   # Clock: the neighbour's own leaf, so shift between the two sees no skew.
-  move_pin [$spare findITerm CLK] [[$previous findITerm CLK] getNet]
+  # The change must therefore put the spare flop near a chain flop of its
+  # clock: a stub of 200 um took a twelve-sink leaf over the clock slew
+  # limit at tt (run 29).
+  set leaf [[$previous findITerm CLK] getNet]
+  move_pin [$spare findITerm CLK] $leaf
 
   # Scan mux: A0 the new logic, A1 the chain, S the neighbour's scan enable.
   set mux [take_spare mux2 [center $spare]]
@@ -116,9 +146,9 @@ proc hook_spare_flop {spare reference} {
 
   # Chain: the next flop's scan input moves to the spare's Q.
   move_pin [$next findITerm SCD] [[$spare findITerm Q] getNet]
-  puts [format "METAL scan: %s behind %s and ahead of %s, scan mux %s, %.1f um from the neighbour" \
+  puts [format "METAL scan: %s behind %s and ahead of %s, scan mux %s, %.1f um from the neighbour, clock %s" \
     [$spare getName] [$previous getName] [$next getName] [$mux getName] \
-    [um [distance [center $spare] [center $previous]]]]
+    [um [distance [center $spare] [center $previous]]] [$leaf getName]]
   return $previous
 }
 

@@ -1263,6 +1263,8 @@ def derive(arguments):
         registers.append({"register": register, "change": "new", "reset_net": net, "reset_like": like,
                           "candidates": {"cone": write_candidate(work, name, text, ports)}})
 
+    clusters = attach_forms(arguments.forms, base, registers) if arguments.forms else {}
+
     leaf_nets = {}
     for entry in registers:
         for candidate in entry["candidates"].values():
@@ -1282,12 +1284,70 @@ def derive(arguments):
 
     with open(os.path.join(work, "derive.json"), "w") as handle:
         json.dump({"base": arguments.base, "new": arguments.new, "registers": registers,
-                   "leaf_nets": leaf_nets, "undecided": undecided}, handle, indent=1)
+                   "leaf_nets": leaf_nets, "undecided": undecided, "clusters": clusters}, handle, indent=1)
     for entry in registers:
         forms = ", ".join(sorted(entry["candidates"]))
         print(f"metal_patch: {entry['change']} register {entry['register']} (candidates: {forms})")
     if not registers:
         sys.exit("metal_patch: the netlists do not differ")
+
+
+def attach_forms(path, base, registers):
+    """Hand-mapped forms: a register's new next state as a netlist of spare
+    kinds, whose instances are grouped by the prefix of their names."""
+    with open(path) as handle:
+        settings = json.load(handle)
+    by_register = {entry["register"]: entry for entry in registers}
+    for register, group in sorted(settings.get("groups", {}).items()):
+        if register not in by_register:
+            sys.exit(f"metal_patch: {path} groups {register}, which the change does not touch")
+        by_register[register]["group"] = group
+    new_registers = {entry["register"] for entry in registers if entry["change"] == "new"}
+    for register, form in sorted(settings.get("forms", {}).items()):
+        entry = by_register.get(register)
+        if entry is None:
+            sys.exit(f"metal_patch: {path} maps {register}, which the change does not touch")
+        netlist = Netlist(form["file"])
+        for instance in netlist.instances:
+            if instance.master not in KIND_OF_MASTER:
+                sys.exit(f"metal_patch: {form['file']}: {instance.name} is a {instance.master}, which is no spare kind")
+            if "_" not in instance.name:
+                sys.exit(f"metal_patch: {form['file']}: {instance.name} names no group before an underscore")
+        if netlist.outputs != ["y"]:
+            sys.exit(f"metal_patch: {form['file']} must have the one output y")
+        nets = {}
+        for port in netlist.inputs:
+            name = re.sub(r"\[\d+\]$", "", port)
+            if name not in form["ports"]:
+                sys.exit(f"metal_patch: {path} binds no leaf to {port} of {form['file']}")
+            leaf = form["ports"][name] + port[len(name):]
+            kind, _, target = leaf.partition(":")
+            if kind == "q" and target in new_registers:
+                net = f"new:{target}"
+            elif kind == "q":
+                net = base.leaf_net.get(leaf)
+            elif kind == "d":
+                flop = base.flops.get(target)
+                net = flop.pins["D"][0] if flop is not None and flop.pins.get("D") else None
+            elif kind == "net":
+                net = target
+            else:
+                net = None
+            if net is None:
+                sys.exit(f"metal_patch: {leaf}, bound to {port} of {form['file']}, has no net in the base netlist")
+            nets[port] = net
+        entry["form"] = {"file": form["file"], "nets": nets, "flop_group": form.get("flop_group")}
+        # A changed register's form may drive another pin of its cone than
+        # its D, where the old net's driver is too weak for a long branch.
+        if "pin" in form:
+            if entry["change"] == "new":
+                sys.exit(f"metal_patch: {path} gives a pin for the new register {register}")
+            instance_name, pin = form["pin"]
+            found = [instance for instance in base.netlist.instances if instance.name == instance_name]
+            if len(found) != 1 or not found[0].pins.get(pin):
+                sys.exit(f"metal_patch: {path}: no pin {instance_name}/{pin} in the base netlist")
+            entry["form"]["pin"] = {"instance": instance_name, "pin": pin, "old_net": found[0].pins[pin][0]}
+    return settings.get("clusters", {})
 
 
 def write_candidate(work, name, text, ports):
@@ -1307,6 +1367,12 @@ def assemble(arguments):
 
     chosen = []
     for entry in derived["registers"]:
+        if "form" in entry:
+            mapped = Netlist(entry["form"]["file"])
+            print(f"metal_patch: {entry['register']}: hand-mapped form {entry['form']['file']} "
+                  f"takes {len(mapped.instances)} gates")
+            chosen.append((entry, len(mapped.instances), "mapped", None, mapped))
+            continue
         best = None
         for form, candidate in sorted(entry["candidates"].items()):
             mapped = Netlist(os.path.join(work, "mapped", f"{candidate['module']}.v"))
@@ -1327,7 +1393,10 @@ def assemble(arguments):
     gates, nets, reconnect, flops, record = [], [], [], [], []
     for entry, size, form, candidate, mapped in chosen:
         outside = {}
-        for port, leaf in candidate["ports"].items():
+        if candidate is None:
+            for port, net in entry["form"]["nets"].items():
+                outside[port] = flop_nets[f"q:{net[4:]}"] if net.startswith("new:") else net
+        for port, leaf in (candidate["ports"].items() if candidate else ()):
             if leaf == "old D":
                 outside[port] = entry["old_net"]
             else:
@@ -1353,7 +1422,12 @@ def assemble(arguments):
             missing = [pin for pin in cell.inputs + cell.outputs if pin not in pins]
             if missing:
                 sys.exit(f"metal_patch: {candidate['module']}: {instance.name} leaves {', '.join(missing)} open")
-            gates.append({"name": f"metal_g{len(gates)}", "kind": KIND_OF_MASTER[instance.master], "pins": pins})
+            gate = {"name": f"metal_g{len(gates)}", "kind": KIND_OF_MASTER[instance.master], "pins": pins}
+            if candidate is None:
+                gate["group"] = instance.name.split("_")[0]
+            elif "group" in entry:
+                gate["group"] = entry["group"]
+            gates.append(gate)
         result = net_of("y")
         if entry["change"] == "new":
             flop_net = flop_nets[f"q:{entry['register']}"]
@@ -1361,6 +1435,10 @@ def assemble(arguments):
             flops.append({"name": f"metal_f{len(flops)}", "register": entry["register"], "kind": FLOP_KIND,
                           "pins": {"D": result, "RESET_B": entry["reset_net"], "Q": flop_net, "CLK": "clk"},
                           "reset_like": entry["reset_like"]})
+            if candidate is None and entry["form"]["flop_group"]:
+                flops[-1]["group"] = entry["form"]["flop_group"]
+        elif candidate is None and "pin" in entry["form"]:
+            reconnect.append(dict(entry["form"]["pin"], net=result))
         else:
             reconnect.append({"instance": entry["instance"], "pin": "D", "old_net": entry["old_net"],
                               "net": result})
@@ -1377,6 +1455,7 @@ def assemble(arguments):
         "reconnect": reconnect,
         "flops": flops,
         "registers": record,
+        "clusters": derived.get("clusters", {}),
     }
     with open(arguments.patch, "w") as handle:
         json.dump(patch, handle, indent=1)
@@ -1554,6 +1633,7 @@ def main():
     command.add_argument("--new", required=True)
     command.add_argument("--lib", action="append", required=True)
     command.add_argument("--out", required=True)
+    command.add_argument("--forms")
 
     command = commands.add_parser("assemble")
     command.add_argument("--lib", action="append", required=True)

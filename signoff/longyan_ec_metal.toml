@@ -43,7 +43,7 @@ rcx = "$kit/rcx/rules.openrcx.sky130A.min.calibre"
 start = "$eco/longyan_ec_eco.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
 layers = ["via4", "met5"]
-reason = "a metal-only change: the new logic is made of spare cells that the base layers already hold, so every cell, fill included, keeps its place and size, and pins, ports and the outline are what the chip connects to; the clock tree gains the used spare flop as a sink of a leaf, because spare flops wait with their clock tied off, so it is not held; via4 and met5 carry only the grid, which the change leaves alone"
+reason = "a metal-only change: the new logic is made of spare cells that the base layers already hold, so every cell, fill included, keeps its place and size, and pins, ports and the outline are what the chip connects to; the clock tree gains the two used spare flops as sinks of their leaves, because spare flops wait with their clock tied off, so it is not held; via4 and met5 carry only the grid, which the change leaves alone"
 
 # MODES
 [[mode]]
@@ -77,8 +77,8 @@ modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in assertion and release by ec_reset_sync"
 
 # SCAN
-# The used spare flop is stitched into a chain behind a spare mux2 in the
-# metal edit, so it is shifted like any other.
+# The used spare flops are stitched into chains behind spare mux2s in the
+# metal edit, so they are shifted like any other.
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
