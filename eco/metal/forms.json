@@ -53,7 +53,7 @@
   "highx": 61,
   "low": 50,
   "high": 52,
-  "final": 48,
+  "final": 40,
   "set": 69,
   "status": 72
  }
