@@ -635,3 +635,66 @@ with 97 more clock sinks.
      - 3.48 ns is held by the frozen design. The ECO and the metal
        revision report their own figure, listed as open.
      - sign-off clocks check of each configuration
+
+Metal revision 1, second edit
+-----------------------------
+
+The edit of release 1.4.1 was reviewed before its adoption, against the
+requirements, the specification's Spare cells and Metal revision
+sections, runs 27 and 28 and the planned mapping, on its first builds.
+The cases worked without a fault were the flag path through the 1.3 mm
+set wire (+4.31 ns at ss after its buffer), the STATUS read (+6.79 ns),
+tx_valid's output budget with the set term 33 um from its register
+(3.18 to 3.09 ns of slack), hold at ff into the used spare flops and
+their chain neighbours (0.338 ns or more), their places in chains 8 and
+9, the longest new net's antenna ratio (124 against 3,313, with a free
+diode 21 um away), the slew of the worst moved neighbour (1.43 ns), the
+spares left by kind (at least 85 of 97 and 172 of 194), the compare's
+gates on 917,504 words, and a cycle model of the registers over 584,016
+cycles with resets, ENABLE toggles, slips and clears, in which
+``tx_valid & tx_word_full`` equalled the full-scale compare of tx_data
+and the flag set in the same cycle as release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - DR-60
+     - The out_word registers (sedfxtp_1, 0.107 pF at ss) cannot reach
+       the group clusters 333 to 343 um away: out_word[18] and [20] into
+       cluster 61 read 0.118 and 0.114 pF and 1.64 and 1.59 ns, and the
+       repair found no free buf_8 near them, since the far group's
+       repeaters had taken those of the near clusters.
+     - serious
+     - Bits go to groups by the length of their nets. The group beyond
+       reach takes its bits through four inv_2 of the near clusters, the
+       high sign bit with them, so that no weak a21oi repeats a bit; the
+       other far group takes four buf_8.
+     - run 29 (edit 7: no out_word net over), sign-off electrical check
+       (run 30)
+   * - DR-61
+     - The read of STATUS bit 3 as an OR with the old D of rsp_rdata[3]
+       makes that D's driver, an o21ai_0, reach a cluster 128 um away:
+       0.036 pF and 1.96 ns against 0.03 pF and 1.49 ns.
+     - serious
+     - The flag is folded into B1 of that o21ai (``eco/metal/status_read.v``),
+       whose driver is a nand2_1 beside it; the o21ai keeps its short D
+       net.
+     - run 29 (edit 4 on), sign-off electrical check (run 30)
+   * - DR-62
+     - The spare flop tx_word_full took the mux2 of a neighbouring
+       cluster and a tx port register as its chain neighbour: that
+       register's Q took a 422 um branch (0.033 to 0.101 pF, output
+       slack 2.73 to 1.65 ns), and the eight tx registers on its leaf got
+       their clock 0.118 ns later.
+     - minor
+     - A used spare flop's chain neighbour may not drive a port, itself
+       or through up to three buffers or inverters
+       (``flow/metal_scan.tcl``), and the flop stands in a cluster away
+       from the tx port registers.
+     - run 29 (edits 7 to 9), sign-off port budgets (run 30)

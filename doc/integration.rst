@@ -381,10 +381,11 @@ the pin order, the supplies, the clocks and the budgets above hold as
 they are, and only the views change. ``make metal-views`` writes them
 into ``build/handoff/longyan_ec_metal`` under the name longyan_ec_metal.
 
-Metal revision 1 is not ready for the masks: its sign-off on the updated
-kit (run 28) finds setup at ss 2.345 ns short into the new flag's flop,
-63 pins over the slew limit and 30 nets over the antenna ratio, so the
-chip must keep to the kit-update database until a later revision closes
-them. Hold (+0.137 ns at ff), power (215.2 mW), IR drop (0.119%), DRC,
-LVS and the port budgets are met.
-
+Metal revision 1 of release 1.4.1 meets every limit that sign-off
+checked on the updated kit but the outline that it shares with the other
+two (run 29): setup at ss +0.362 ns, hold at ff +0.137 ns, slew, load,
+antennas, clocks and the port budgets on the adopted edit, with the port
+registers' skew at 0.073 ns, and power 215.1 mW, IR drop 0.119%, DRC and
+LVS on its edit 7. Its compare and flag stand in spare clusters round
+the tx port registers and beside the register block; tx_valid's register
+gains one gate 33 um away, and no other port register gains a load.

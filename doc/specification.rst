@@ -1232,6 +1232,15 @@ applies to a copy under ``build/metal/src``. ``eco/metal/design.json``
 describes that copy, and ``signoff/longyan_ec_metal.toml`` signs it off
 on the updated kit.
 
+In the changed RTL the full-scale compare reads out_word, the word that
+the tx port registers load, and is registered beside them in
+``tx_word_full``. ``tx_full_scale = tx_valid & tx_word_full`` then
+describes the word on tx_data in every cycle after reset, because
+tx_data is zero without tx_valid and zero is not at full scale, and an
+assertion in ec_synthesis checks it. CLIPPED sets in the cycle after a
+full-scale word leaves, as the interface states, and the compare gets a
+whole cycle from registers that drive no port.
+
 ``make metal`` runs the stages, each on the database that the one before
 saved:
 
@@ -1243,17 +1252,20 @@ saved:
   differs and the new ones, and confirms each. For a changed register it
   writes two candidates, the new cone and the new D as a function of the
   old D net, for a new register the cone. Each candidate is mapped onto
-  the spare kinds alone and the smaller goes into ``patch.json``. Existing
-  nets with the function that a cone needs are reused.
+  the spare kinds alone and the smaller goes into ``patch.json``, unless
+  ``eco/metal/forms.json`` names a hand-mapped form for the register.
 - ``metal-patch-check`` applies the patch to a text copy of the kit
   update's netlist and proves it equal to the changed RTL.
 - The edit (``flow/metal_edit.tcl``) gives each gate of the patch a free
-  spare of its kind, placing the patch's gates by the half perimeter of
-  their nets, moves the spares' pins from their tie nets and reconnects
-  the changed registers' D pins. A used spare flop takes the clock leaf of
-  the nearest chain flop on its register's clock, and a spare mux2 in
-  front of its D makes it a scan flop that is stitched into that flop's
-  chain right behind it (``flow/metal_scan.tcl``).
+  spare of its kind and reconnects the changed pins. Gates of a group
+  (the prefix of a hand-mapped instance's name, or a register named in
+  ``forms.json``) take one cluster together: pinned groups first, the
+  rest by the squared length of their nets, where a net that a register
+  of the design drives counts four times and pays steeply beyond 330 um.
+  A used spare flop takes the clock leaf of the nearest chain flop on its
+  register's clock that drives no port, and a spare mux2 in front of its
+  D makes it a scan flop that is stitched into that flop's chain right
+  behind it (``flow/metal_scan.tcl``).
 - The route (``flow/metal_route.tcl``) routes the changed nets with every
   other net held, and lets the router move a neighbour only where the held
   wiring leaves a violation.
@@ -1265,23 +1277,52 @@ saved:
   on a cell added, removed, moved or resized. Fill is not placed again.
 - ``metal-layers`` (``scripts/gds_layers.py``) compares the two GDS files
   layer by layer, and ``metal-views`` writes the hand-off views.
+- ``base-compare`` holds the frozen and kit-update databases to a build
+  of the release whose masks stand (``BASE_REFERENCE``): the final DEF
+  after its header (``scripts/def_body.py``) and the GDS with no layer
+  allowed to differ.
 
 The [frozen] table of ``signoff/longyan_ec_metal.toml`` starts from the
 kit-update DEF and keeps the base layers (the same cells in the same
 places, fill too), pins, pin order, outline and ports. The clock tree is
-not kept, because the used spare flop becomes a sink of a leaf.
+not kept, because the used spare flops become sinks of their leaves.
 
-Metal revision 1 as built from a clean checkout (run 28) keeps every
-cell, fill cell, pin and grid shape of the kit-update database, changes
-only mcon, met1 to met4 and via to via3, is proved equal to its changed
-RTL, and passes DRC, LVS and its scan shift through all ten chains. It
-uses 110 spares and leaves at least half of each kind. It misses setup
-at ss by 2.345 ns into the CLIPPED flop, 63 pins of the change are over
-the slew limit, and 30 nets that the router moved break the antenna rule.
-The compare of the 32 tx port bits needs 61 nand2 and nor2, and with two
-of each per cluster they come from 15 clusters over 600 um, so its nets
-are too long for the spares' drive (run 27). The metal revision is
-therefore not ready for the masks. More two-input gates per cluster, a
-mapping over every logic kind of a cluster and spare buffers on the tx
-bits are the next steps.
+Compare mapping
+~~~~~~~~~~~~~~~
+
+A cluster holds two nand2 and two nor2, so it takes the first level of
+four bits, and each bit loads an out_word register (sedfxtp_1, 0.107 pF
+at ss) with the wire to its cluster. Only five clusters lie within the
+reach of those registers (about 310 um with their own loads), so
+``eco/metal/full_scale.v`` maps the compare by hand:
+
+- A part is at full scale when its sign bit differs from the other
+  fifteen bits and those are all equal. With the sign inverted the part
+  is all ones or all zeros, so each group of four bits gives "not all
+  ones" and "all zeros", through the cluster's mux2 and an inv_2, which
+  carry up to about 450 um.
+- Six groups take their bits straight from the registers, in the five
+  near clusters and one at 340 to 350 um for four bits whose nets carry
+  little else. The two other groups lie farther and take their bits
+  through the near clusters' own buf_8 (four bits) and inv_2 (four bits).
+  The group fed by inverted bits swaps its nand2 and nor2 and drives its
+  results through its buf_8 and mux2.
+- A cluster per part combines its four groups into "not full", and an
+  a21oi with B1 low, beside the spare flop ``tx_word_full``, joins the
+  parts.
+- The set term (a21oi with B1 low) stands 33 um from the tx_valid
+  register, which also drives its port. The flag, its clear and the read
+  of STATUS bit 3 share the cluster beside the register block. The read
+  folds the flag into B1 of the read mux's last gate (an o21ai), because
+  that gate's own output is too weak to reach any cluster
+  (``eco/metal/status_read.v``).
+
+The clusters of every group are pinned in ``forms.json``. The spare
+flop tx_word_full, the gate that joins the parts and the flop's scan mux
+stand in one cluster 23 um from a chain flop of clk, whose leaf it takes:
+free-running leaves are sparse there, and a stub of 118 um took a leaf
+over the clock slew limit at tt (run 29). The repair then buffers the
+four nets that cross more than a cluster's reach: the set term to the
+flag (1.3 mm), the low part's result, one group's "not all ones" and
+tx_word_full's output.
 

@@ -22,9 +22,10 @@ registers by sweeping a miter of the two netlists::
     metal_patch: 74 gates, 1 flops, 2 reconnected pins: a21oi 3, dff 1, inv 6, nand2 31, nor2 30, o21ai 4
 
 ``make metal-patch-check`` proved the patched netlist, on spares of the
-kit-update netlist, equal to the changed RTL (eqcheck EQUIVALENT, about
-10 minutes on eight threads), and its failing run on a patch with two
-inputs of one gate swapped ended NOT-EQUIVALENT.
+kit-update netlist, equal to the changed RTL (a pass, about 10 minutes on
+eight threads), and its failing run on a patch with two inputs of one gate
+swapped ended with a difference. The checker's own verdict lines are kept
+in ``tools/README.rst`` (Metal revision).
 
 Layout
 ------

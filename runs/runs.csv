@@ -53,3 +53,11 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 28,2026-12-25,signoff (clean clone),0.502,0,0.107,,0,1027198,0ff0c02
 28,2026-12-25,eco signoff (clean clone),0.363,0,0.138,,0,1028488,0ff0c02
 28,2026-12-25,metal revision signoff (clean clone),-2.345,-2.345,0.137,,0,1028488,0ff0c02
+29,2026-12-25,metal edit 2 route and repair (compare registered with run and out_slot),-0.474,,0.149,,0,,
+29,2026-12-25,metal edit 3 route and repair (clusters pinned; 3 nets over),0.226,0,0.150,,0,,
+29,2026-12-25,metal edit 4 route and repair (read through B1; 2 nets over),0.226,0,0.150,,0,,
+29,2026-12-25,metal edit 5 route and repair (repeaters; 4 nets over),0.226,0,0.150,,0,,
+29,2026-12-25,metal edit 6 route and repair (a21oi repeater over its load),0.226,0,0.150,,0,,
+29,2026-12-25,metal edit 7 route and repair,0.226,0,0.150,,0,,
+29,2026-12-25,metal edit 7 signoff (clock slew at tt),0.361,0,0.137,,0,1028488,
+29,2026-12-25,metal edit 8 route and repair (adopted),0.226,0,0.150,,0,,

@@ -34,3 +34,20 @@ longyan_ec_eco,setup_slack_ns,0.362702
 longyan_ec_eco,synth_cells,82872
 longyan_ec_eco,timed_endpoints,62774
 longyan_ec_eco,wire_length_um,4.87565e+06
+longyan_ec_metal,bench_cancellation_db,18.72
+longyan_ec_metal,bench_cycles,42686
+longyan_ec_metal,bench_latency_cycles,8112
+longyan_ec_metal,bench_output_interval_cycles,13
+longyan_ec_metal,cell_area_um2,1.02849e+06
+longyan_ec_metal,core_area_um2,5.73873e+06
+longyan_ec_metal,die_area_um2,5.79239e+06
+longyan_ec_metal,excepted_endpoints,1398
+longyan_ec_metal,exceptions,5
+longyan_ec_metal,hold_slack_ns,0.137269
+longyan_ec_metal,max_delays_ns,28.167
+longyan_ec_metal,period_ns,9.389
+longyan_ec_metal,power_mw,215.144
+longyan_ec_metal,setup_slack_ns,0.361003
+longyan_ec_metal,synth_cells,83967
+longyan_ec_metal,timed_endpoints,62782
+longyan_ec_metal,wire_length_um,4.90624e+06
