@@ -381,11 +381,11 @@ the pin order, the supplies, the clocks and the budgets above hold as
 they are, and only the views change. ``make metal-views`` writes them
 into ``build/handoff/longyan_ec_metal`` under the name longyan_ec_metal.
 
-Metal revision 1 of release 1.4.1 meets every limit that sign-off
-checked on the updated kit but the outline that it shares with the other
-two (run 29): setup at ss +0.362 ns, hold at ff +0.137 ns, slew, load,
-antennas, clocks and the port budgets on the adopted edit, with the port
-registers' skew at 0.073 ns, and power 215.1 mW, IR drop 0.119%, DRC and
-LVS on its edit 7. Its compare and flag stand in spare clusters round
-the tx port registers and beside the register block; tx_valid's register
-gains one gate 33 um away, and no other port register gains a load.
+Metal revision 1 of release 1.4.1 gives SIGNOFF OPEN on the updated kit
+on the outline alone, which it shares with the other two (run 30): setup
+at ss +0.362 ns, hold at ff +0.137 ns, power 215.1 mW, IR drop 0.119%,
+clean DRC, LVS and antennas, slew and load within the kit's limits, and
+the port budgets, with the port registers' skew at 0.073 ns. Its compare
+and flag stand in spare clusters round the tx port registers and beside
+the register block; tx_valid's register gains one gate 33 um away, and
+no other port register gains a load.

@@ -61,6 +61,9 @@ Each run that decided something has a short record here.
   base layers, from the first cluster mapping to the adopted one, the
   whole sign-off of edit 7 and the cause of release 1.4's IR drop
   (``29-metal-changes.png``: the used spares and the new nets)
+- ``30-release-1-4-1.rst``: release 1.4.1, ``make signoff`` and
+  ``signoff run --release`` from a clean checkout with the three
+  configurations, the base layers against release 1.4's, and CI
 - ``signoff.csv``: the figures of run 26's build (``longyan_ec`` and
   ``longyan_ec_eco``) and of run 29's edit 7 (``longyan_ec_metal``),
   written by the sign-off command (``--record``)

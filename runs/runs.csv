@@ -60,4 +60,9 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 29,2026-12-25,metal edit 6 route and repair (a21oi repeater over its load),0.226,0,0.150,,0,,
 29,2026-12-25,metal edit 7 route and repair,0.226,0,0.150,,0,,
 29,2026-12-25,metal edit 7 signoff (clock slew at tt),0.361,0,0.137,,0,1028488,
-29,2026-12-25,metal edit 8 route and repair (adopted),0.226,0,0.150,,0,,
+29,2026-12-25,metal edit 8 route and repair (clock slew at tt in sign-off),0.226,0,0.150,,0,,
+29,2026-12-25,metal edit 9 route and repair (1 net over),0.226,0,0.150,,0,,
+29,2026-12-25,metal edit 10 route and repair (adopted),0.226,0,0.150,,0,,
+30,2026-12-25,signoff (clean clone),0.502,0,0.107,,0,1027198,0855859
+30,2026-12-25,eco signoff (clean clone),0.363,0,0.138,,0,1028488,0855859
+30,2026-12-25,metal revision signoff (clean clone),0.362,0,0.137,,0,1028488,0855859
