@@ -11,7 +11,12 @@ foreach lib [dict get $setting sram_libs] {
 read_lef -tech [dict get $setting tech_lef]
 read_lef [dict get $setting cell_lef] {*}[dict get $setting sram_lefs]
 
-set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+# The two-lane derivative also bars the cells that the kit update bans.
+set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+if {[dict exists $setting dont_use]} {
+    lappend dont_use {*}[dict get $setting dont_use]
+}
+set_dont_use $dont_use
 set_thread_count [dict get $setting threads]
 
 # REGISTERS

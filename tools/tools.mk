@@ -6,7 +6,8 @@ SYNTH_THREADS ?= 8
 SYNTH_SETTINGS = out $(SYNTH_DIR) lanes $(LANES) threads $(SYNTH_THREADS) \
     units {$(UNITS)} rtl {$(RTL)} sdc $(SDC) \
     slow_lib $(SLOW_LIB) sram_libs {$(SRAM_LIBS)} \
-    tech_lef $(TECH_LEF) cell_lef $(CELL_LEF) sram_lefs {$(SRAM_LEFS)}
+    tech_lef $(TECH_LEF) cell_lef $(CELL_LEF) sram_lefs {$(SRAM_LEFS)} \
+    $(if $(SYNTH_DONT_USE),dont_use {$(SYNTH_DONT_USE)})
 
 SYNTH_INPUTS = tools/synth.tcl $(RTL) $(SDC) /opt/signoff/sdc.tcl $(SLOW_LIB) $(SRAM_LIBS) \
     $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
