@@ -6,6 +6,11 @@ BUILD ?= build
 SYNTH_DIR ?= $(BUILD)/synth
 VIEWS_DIR ?= $(BUILD)/views
 
+# PRODUCT
+# The four-lane design is the default. PRODUCT=lanes2 builds the two-lane
+# derivative, which `make lanes2-TARGET` does in build/lanes2.
+PRODUCT ?= longyan_ec
+
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -26,6 +31,14 @@ SRAM_LEFS = $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lef/$(master).lef)
 SRAM_KIT_LIBS = $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lib/$(master)_TT_1p8V_25C.lib)
 SRAM_LIBS = $(foreach master,$(SRAM_MASTERS),$(VIEWS_DIR)/$(master)_TT_1p8V_25C.lib)
 SRAM_PIN_SLEW = 0.15
+
+ifeq ($(PRODUCT),lanes2)
+include flow/lanes2.mk
+include flow/lanes2_sources.mk
+endif
+
+lanes2-%: FORCE
+	$(MAKE) --no-print-directory PRODUCT=lanes2 BUILD=$(BUILD)/lanes2 $*
 
 .PHONY: all synth equivalence bench clean FORCE
 all: synth

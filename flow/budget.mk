@@ -11,7 +11,7 @@ BUDGET_THREADS ?= 4
 routing-budget:
 	mkdir -p $(BUDGET_DIR)
 	rm -f $(BUDGET_DIR)/routing_budget.txt
-	LAYOUT_DB=$(BUDGET_DB) HOOK_DIR=$(CURDIR)/flow THREADS=$(BUDGET_THREADS) \
+	LAYOUT_DB=$(BUDGET_DB) HOOK_DIR=$(CURDIR)/flow FLOORPLAN_TARGETS=$(LAYOUT_TARGETS) THREADS=$(BUDGET_THREADS) \
 	  BUDGET_REPORT=$(BUDGET_DIR)/routing_budget.txt BUDGET_MAP=$(BUDGET_DIR)/gcells.csv \
 	  $(if $(OPENROAD_EXE),$(OPENROAD_EXE),openroad) -no_init -exit $(CURDIR)/flow/routing_budget.tcl \
 	  > $(BUDGET_DIR)/routing_budget.log 2>&1 || { tail -n 20 $(BUDGET_DIR)/routing_budget.log; exit 1; }

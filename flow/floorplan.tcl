@@ -1,4 +1,4 @@
-source $::env(HOOK_DIR)/floorplan_targets.tcl
+source $::env(FLOORPLAN_TARGETS)
 source $::env(HOOK_DIR)/sram_query.tcl
 
 set block [ord::get_db_block]
@@ -110,6 +110,9 @@ set met5_lines {}
 # core edge for rows beside its second port's control pins, and reaches
 # into the gap beside its column.
 set column_x $core_x0
+if {[info exists ::west_strip]} {
+  set column_x [expr {$column_x + $::west_strip}]
+}
 set column_index 0
 set entries {}
 foreach column $::sram_columns {

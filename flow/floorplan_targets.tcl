@@ -34,6 +34,20 @@ set ::min_channel 24.0                    ;# both keep-outs and 14 um of rows
 set ::sram_track_pitch 6.9
 set ::sram_top_offset 0.8
 
+# PIN REGIONS
+# Side, ports, and the pair of SRAMs that they pass between: a channel
+# between an upper and a lower macro, or a gap between a west and an east
+# one. Reset and scan control come up the south row's gap nearest the
+# middle of the reset gap's pair.
+set ::pin_regions {
+  {left  {clk rx_*}                         channel dl_rx coef}
+  {left  {ref_*}                            channel coef dl_ref}
+  {right {tx_*}                             channel hist3 fft_s}
+  {top   {aclk s_axi_aw* s_axi_w* s_axi_b*} gap hist1 ovl}
+  {top   {s_axi_ar* s_axi_r*}               gap hist0 hist1}
+}
+set ::reset_gap {hist0 hist1}
+
 # GRID
 set ::met5_strap_width 1.6
 set ::met5_strap_clearance 5.0            ;# centre to centre, or the grid builder drops one
@@ -63,6 +77,7 @@ set ::spare_kinds {
 }
 set ::spare_tie sky130_fd_sc_hd__conb_1
 set ::spare_reach 190.0
+set ::spare_limit 200.0                   ;# farthest logic cell from a full cluster
 
 # LAYERS
 set ::signal_layers {met1 met2 met3 met4}

@@ -1,7 +1,9 @@
 LAYOUT_DIR ?= $(CURDIR)/build/layout
 LAYOUT_NETLIST ?= $(CURDIR)/build/synth/longyan_ec.v
 LAYOUT_SDC ?= $(CURDIR)/constraints/longyan_ec.sdc
-LAYOUT_CONFIG := $(CURDIR)/flow/config.mk
+LAYOUT_CONFIG ?= $(CURDIR)/flow/config.mk
+LAYOUT_TARGETS ?= $(CURDIR)/flow/floorplan_targets.tcl
+LAYOUT_SET_RC ?= $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 NUM_CORES ?= 8
 LAYOUT_CHECK_EXE ?= openroad
 
@@ -14,6 +16,7 @@ LAYOUT_SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1
 
 LAYOUT_ORFS := $(MAKE) --no-print-directory -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_DIR) NUM_CORES=$(NUM_CORES) \
+  FLOORPLAN_TARGETS=$(LAYOUT_TARGETS) $(if $(LAYOUT_PLATFORM),PLATFORM_DIR=$(LAYOUT_PLATFORM)) \
   $(if $(OPENROAD_EXE),OPENROAD_EXE=$(OPENROAD_EXE))
 
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
@@ -23,8 +26,8 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 LAYOUT_WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(if $(OPENROAD_EXE),$(OPENROAD_EXE),openroad) \
   -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
 
-LAYOUT_FLOORPLAN_INPUTS := $(LAYOUT_CONFIG) $(LAYOUT_SDC) \
-  $(addprefix $(CURDIR)/flow/,floorplan_targets.tcl sram_query.tcl floorplan.tcl tapcell.tcl pdn.tcl scan_swap.tcl fastroute.tcl)
+LAYOUT_FLOORPLAN_INPUTS := $(LAYOUT_CONFIG) $(LAYOUT_SDC) $(LAYOUT_TARGETS) \
+  $(addprefix $(CURDIR)/flow/,sram_query.tcl floorplan.tcl tapcell.tcl pdn.tcl scan_swap.tcl fastroute.tcl)
 LAYOUT_PLACE_INPUTS := $(addprefix $(CURDIR)/flow/,sram_cells.tcl scan_query.tcl sram_neighbours.tcl unit_guides.tcl global_place.tcl spares.tcl scan_stitch.tcl pins.tcl release.tcl)
 LAYOUT_CTS_INPUTS := $(addprefix $(CURDIR)/flow/,sram_query.tcl cts.tcl post_cts.tcl)
 LAYOUT_GRT_INPUTS := $(addprefix $(CURDIR)/flow/,global_route.tcl antennas.tcl)
@@ -68,7 +71,7 @@ LAYOUT_INPUTS_finish = $(CURDIR)/scripts/gds_pins.py
 FORCE:
 
 # FLOORPLAN
-$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_DIR)/floorplan.inputs $(LAYOUT_SRAM_VIEWS)
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_DIR)/floorplan.inputs $(LAYOUT_SRAM_VIEWS) $(LAYOUT_PLATFORM_MADE)
 	test -f "$(LAYOUT_NETLIST)" || { echo "no synthesized netlist: $(LAYOUT_NETLIST)"; exit 1; }
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
@@ -108,7 +111,7 @@ LAYOUT_REPAIR_ENV = NUM_CORES=$(NUM_CORES) REPAIR_DIR=$(LAYOUT_DIR)/route_repair
   REPAIR_SLOW_LIBS="$(LAYOUT_LIBS_slow)" REPAIR_FAST_LIBS="$(LAYOUT_LIBS_fast)" \
   REPAIR_RULES_MAX=$(LAYOUT_RCX_DIR)/rules.openrcx.sky130A.max.calibre \
   REPAIR_RULES_MIN=$(LAYOUT_RCX_DIR)/rules.openrcx.sky130A.min.calibre \
-  REPAIR_SET_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl REPAIR_DONT_USE="$(ECO_DONT_USE)" \
+  REPAIR_SET_RC=$(LAYOUT_SET_RC) REPAIR_DONT_USE="$(strip $(ECO_DONT_USE) $(LAYOUT_EXTRA_DONT_USE))" \
   REPAIR_FILL_CELLS="$(ECO_FILL_CELLS)" REPAIR_SLEW_MARGIN=10 REPAIR_CAP_MARGIN=10 \
   MIN_ROUTING_LAYER=$(ECO_MIN_LAYER) MAX_ROUTING_LAYER=$(ECO_MAX_LAYER) \
   MIN_CLK_ROUTING_LAYER=$(ECO_MIN_CLOCK_LAYER)
@@ -152,7 +155,8 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_RESULTS)/3_place.odb $(CURDIR)/flow/picture.t
 picture: $(LAYOUT_DIR)/placed.png
 
 # CHECKS
-LAYOUT_CHECK_ENV = LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_CONFIG=$(LAYOUT_CONFIG) HOOK_DIR=$(CURDIR)/flow
+LAYOUT_CHECK_ENV = LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_CONFIG=$(LAYOUT_CONFIG) HOOK_DIR=$(CURDIR)/flow \
+  FLOORPLAN_TARGETS=$(LAYOUT_TARGETS)
 LAYOUT_FLOORPLAN_DEF ?= $(LAYOUT_RESULTS)/2_floorplan.def
 LAYOUT_PLACED_DEF ?= $(LAYOUT_RESULTS)/3_place.def
 
@@ -168,11 +172,51 @@ check-floorplan: $(LAYOUT_SRAM_VIEWS)
 	  $(LAYOUT_CHECK_EXE) -no_init -exit $(CURDIR)/scripts/check_floorplan.tcl; placed=$$?; \
 	test $$start -eq 0 -a $$placed -eq 0
 
+# Wrong targets must fail both checks, each with the findings named: the
+# other design's targets, ours with dl_ref left out of its column, and ours
+# with the first gap at 500 um, the output pins on the west edge and the
+# reset pins under the gap between dl_rx and coef.
+FLOORPLAN_FAULT_DIR ?= $(LAYOUT_DIR)/floorplan-fault
+FLOORPLAN_FAULT_OTHER ?= $(firstword $(filter-out $(LAYOUT_TARGETS),$(wildcard $(CURDIR)/flow/floorplan_targets*.tcl)))
+FLOORPLAN_FAULT_FINDINGS_other = SRAM.* found;^FAIL macro orientation;^FAIL SRAM positions;^FAIL pin sides
+FLOORPLAN_FAULT_FINDINGS_dropped = SRAMs found, [0-9]* expected;dl_ref stands in no column
+FLOORPLAN_FAULT_FINDINGS_moved = ^FAIL outline: core is [0-9.]* um wide, the columns need;gap west of column 1 is [0-9.]* um, 500.00 wanted;tx_.*, W in the;rst_n .* south gap nearest the gap between dl_rx and coef
+
+define floorplan_expect_failure
+	$(LAYOUT_CHECK_ENV) FLOORPLAN_TARGETS=$(FLOORPLAN_FAULT_DIR)/$(1).tcl LAYOUT_DEF=$(LAYOUT_FLOORPLAN_DEF) \
+	  $(LAYOUT_CHECK_EXE) -no_init -exit $(CURDIR)/scripts/start_util.tcl > $(FLOORPLAN_FAULT_DIR)/$(1).log 2>&1; \
+	  start=$$?; \
+	$(LAYOUT_CHECK_ENV) FLOORPLAN_TARGETS=$(FLOORPLAN_FAULT_DIR)/$(1).tcl LAYOUT_DEF=$(LAYOUT_PLACED_DEF) \
+	  $(LAYOUT_CHECK_EXE) -no_init -exit $(CURDIR)/scripts/check_floorplan.tcl >> $(FLOORPLAN_FAULT_DIR)/$(1).log 2>&1; \
+	  placed=$$?; grep -E '^(FAIL|Error)' $(FLOORPLAN_FAULT_DIR)/$(1).log; \
+	  test $$start -ne 0 -a $$placed -ne 0 || { echo "a check passed with the $(1) targets"; exit 1; }
+	@patterns='$(FLOORPLAN_FAULT_FINDINGS_$(1))'; IFS=';'; for pattern in $$patterns; do \
+	  grep -q -e "$$pattern" $(FLOORPLAN_FAULT_DIR)/$(1).log || { echo "no finding '$$pattern' in $(1).log"; exit 1; }; \
+	done
+endef
+
+check-floorplan-fault: $(LAYOUT_SRAM_VIEWS)
+	rm -rf $(FLOORPLAN_FAULT_DIR)
+	mkdir -p $(FLOORPLAN_FAULT_DIR)
+	test -f "$(FLOORPLAN_FAULT_OTHER)"
+	cp $(FLOORPLAN_FAULT_OTHER) $(FLOORPLAN_FAULT_DIR)/other.tcl
+	sed 's/ {dl_ref S E N}//' $(LAYOUT_TARGETS) > $(FLOORPLAN_FAULT_DIR)/dropped.tcl
+	sed -e 's/^set ::column_gaps {[0-9.]*/set ::column_gaps {500.00/' -e 's/^  {right *{tx_\*}/  {left {tx_*}/' \
+	  -e 's/^set ::reset_gap .*/set ::reset_gap {dl_rx coef}/' $(LAYOUT_TARGETS) > $(FLOORPLAN_FAULT_DIR)/moved.tcl
+	test $$(diff $(LAYOUT_TARGETS) $(FLOORPLAN_FAULT_DIR)/dropped.tcl | grep -c '^>') -eq 1
+	test $$(diff $(LAYOUT_TARGETS) $(FLOORPLAN_FAULT_DIR)/moved.tcl | grep -c '^>') -eq 3
+	$(call floorplan_expect_failure,other)
+	$(call floorplan_expect_failure,dropped)
+	$(call floorplan_expect_failure,moved)
+	@echo "PASS floorplan checks fail on every wrong target"
+
+.PHONY: check-floorplan-fault
+
 # CLOCK LATENCY
 # Insertion delay and its spread at the registers and SRAM clock pins, in
 # each mode and corner. It reads the final DEF once that exists, and the
 # tree's DEF with placement estimates before.
-LAYOUT_CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+LAYOUT_CELL_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 LAYOUT_LIBS_slow = $(LAYOUT_CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(foreach m,$(LAYOUT_SRAM_MASTERS),$(LAYOUT_VIEWS)/$(m)_TT_1p8V_25C.lib)
 LAYOUT_LIBS_fast = $(LAYOUT_CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
@@ -182,7 +226,7 @@ LAYOUT_LATENCY_ROUTED = $(filter $(LAYOUT_FINAL_DEF),$(LAYOUT_LATENCY_DEF))
 
 # Extraction takes the kit's rules from its Calibre deck, maximum at the slow
 # corner and minimum at the fast one, as sign-off does.
-LAYOUT_RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+LAYOUT_RCX_DIR ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
 LAYOUT_RCX_slow = $(if $(LAYOUT_LATENCY_ROUTED),$(LAYOUT_RCX_DIR)/rules.openrcx.sky130A.max.calibre)
 LAYOUT_RCX_fast = $(if $(LAYOUT_LATENCY_ROUTED),$(LAYOUT_RCX_DIR)/rules.openrcx.sky130A.min.calibre)
 

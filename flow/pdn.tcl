@@ -1,4 +1,4 @@
-source $::env(HOOK_DIR)/floorplan_targets.tcl
+source $::env(FLOORPLAN_TARGETS)
 source $::env(HOOK_DIR)/sram_query.tcl
 
 set block [ord::get_db_block]

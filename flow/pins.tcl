@@ -1,11 +1,11 @@
+source $::env(FLOORPLAN_TARGETS)
 source $::env(HOOK_DIR)/sram_query.tcl
 
 # PIN REGIONS
-# Regions follow the placed SRAMs: the streams and clk enter the west edge
-# through the channels beside coef, the output leaves the east edge through
-# the channel north of fft_s, the register port comes down the north edge
-# over the gaps on either side of hist1, and reset and scan pins come up the
-# south edge through the gaps of the south row.
+# Regions follow the placed SRAMs, as the targets name them: the streams
+# and clk enter the west edge, the output leaves the east edge, the register
+# port comes down the north edge, and reset and scan pins come up the south
+# edge through the gaps of the south row.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::srams [find_srams $block]
@@ -29,43 +29,39 @@ proc ports {pattern} {
   return $names
 }
 
-# WEST
-# The received stream and clk enter through the channel between dl_rx and
-# coef, the reference stream through the one between coef and dl_ref. Each
-# region reaches 12 um past the channel's ends, so that the pins can stand
-# two tracks apart and jog into the channel in the west strip.
+# CHANNELS AND GAPS
+# A channel region reaches 12 um past the channel's ends, so that the pins
+# can stand two tracks apart and jog into the channel in the edge strip. A
+# gap region spans the gap between the two macros.
 proc channel {upper lower} {
   set top [lindex [box_um [dict get $::srams $upper]] 1]
   set bottom [lindex [box_um [dict get $::srams $lower]] 3]
   return [list [expr {$bottom - 12}] [expr {$top + 12}]]
 }
-lassign [channel dl_rx coef] bottom top
-set_io_pin_constraint -pin_names [concat clk [ports rx_*]] -region left:$bottom-$top
-lassign [channel coef dl_ref] bottom top
-set_io_pin_constraint -pin_names [ports ref_*] -region left:$bottom-$top
 
-# EAST
-lassign [channel hist3 fft_s] bottom top
-set_io_pin_constraint -pin_names [ports tx_*] -region right:$bottom-$top
+proc gap {west east} {
+  return [list [lindex [box_um [dict get $::srams $west]] 2] [lindex [box_um [dict get $::srams $east]] 0]]
+}
 
-# NORTH
-# The read address and read data channels of the register port come down
-# the gap west of hist1, the rest down the wider gap east of it, so that
-# neither gap carries the whole port beside hist1's data bus.
-set gap_west [lindex [box_um [dict get $srams hist1]] 2]
-set gap_east [lindex [box_um [dict get $srams ovl]] 0]
-set read_channel [concat [ports s_axi_ar*] [ports s_axi_r*]]
-set_io_pin_constraint -pin_names [concat aclk [ports s_axi_aw*] [ports s_axi_w*] [ports s_axi_b*]] \
-  -region top:$gap_west-$gap_east
-set gap_west [lindex [box_um [dict get $srams hist0]] 2]
-set gap_east [lindex [box_um [dict get $srams hist1]] 0]
-set_io_pin_constraint -pin_names $read_channel -region top:$gap_west-$gap_east
+foreach region $::pin_regions {
+  lassign $region side patterns kind first second
+  set names {}
+  foreach pattern $patterns {
+    lappend names {*}[ports $pattern]
+  }
+  lassign [$kind $first $second] low high
+  set_io_pin_constraint -pin_names $names -region $side:$low-$high
+}
 
 # SOUTH
 # Gaps of the south row, the strips at both ends included.
 set south {}
-foreach role {dl_ref fft_a taps0 taps1 taps2 hist2} {
-  lappend south [box_um [dict get $srams $role]]
+foreach column $::sram_columns {
+  foreach entry [lrange $column 1 end] {
+    if {[lindex $entry 1] eq "S"} {
+      lappend south [box_um [dict get $srams [lindex $entry 0]]]
+    }
+  }
 }
 set gaps {}
 set west [expr {[$core xMin] / double($dbu)}]
@@ -91,6 +87,7 @@ proc nearest_gap {gaps x} {
   return $best
 }
 
+lassign [gap {*}$::reset_gap] gap_west gap_east
 set register_gap [nearest_gap $gaps [expr {($gap_west + $gap_east) / 2.0}]]
 set_io_pin_constraint -pin_names {rst_n aresetn scan_en scan_mode} \
   -region bottom:[lindex $register_gap 0]-[lindex $register_gap 1]

@@ -1,4 +1,4 @@
-source $::env(HOOK_DIR)/floorplan_targets.tcl
+source $::env(FLOORPLAN_TARGETS)
 source $::env(HOOK_DIR)/sram_query.tcl
 
 if {![file readable $::env(LAYOUT_DB)]} {
@@ -44,9 +44,18 @@ set last [expr {[llength $columns] - 1}]
 # south macro and the lowest north one, from the west middle macro to the
 # east one. Each gap runs from the band to the core edge, and each channel
 # from its middle macro to the end macro.
+# Without a middle macro the band reaches the core edge, and the end
+# column has no channels.
+proc band_end {places side} {
+  if {[dict exists $places M]} {
+    return [lindex [box [dict get $places M]] [expr {$side eq "west" ? 2 : 0}]]
+  }
+  return [expr {$side eq "west" ? $::core_x0 : $::core_x1}]
+}
 set regions {}
-add_piece band [lindex [box [dict get [lindex $columns 0 2] M]] 2] $south_edge \
-  [lindex [box [dict get [lindex $columns $last 2] M]] 0] $north_edge
+set expected [expr {2 * $last + 1}]
+add_piece band [band_end [lindex $columns 0 2] west] $south_edge \
+  [band_end [lindex $columns $last 2] east] $north_edge
 for {set index 0} {$index < $last} {incr index} {
   set x0 [lindex $columns $index 1]
   set x1 [lindex $columns $index+1 0]
@@ -55,6 +64,10 @@ for {set index 0} {$index < $last} {incr index} {
 }
 foreach index [list 0 $last] side {west east} {
   lassign [lindex $columns $index] x0 x1 places
+  if {![dict exists $places M]} {
+    continue
+  }
+  incr expected 3
   lassign [box [dict get $places M]] left bottom right top
   lassign [expr {$side eq "west" ? [list $core_x0 $right $core_x0 $left] : [list $left $core_x1 $right $core_x1]}] \
     from to strip_x0 strip_x1
@@ -64,8 +77,8 @@ foreach index [list 0 $last] side {west east} {
   add_piece "$side channel south" $x0 [lindex [box [dict get $places S]] 3] $x1 $south_edge
   add_piece "beside [dict get $places M]" $strip_x0 $bottom $strip_x1 $top
 }
-if {[dict size $regions] != 2 * $last + 7} {
-  error "[dict size $regions] regions found, [expr {2 * $last + 7}] expected"
+if {[dict size $regions] != $expected} {
+  error "[dict size $regions] regions found, $expected expected"
 }
 
 # STRIPS

@@ -1,4 +1,4 @@
-source $::env(HOOK_DIR)/floorplan_targets.tcl
+source $::env(FLOORPLAN_TARGETS)
 source $::env(HOOK_DIR)/scan_query.tcl
 source $::env(HOOK_DIR)/spares.tcl
 

@@ -1,4 +1,4 @@
-source $::env(HOOK_DIR)/floorplan_targets.tcl
+source $::env(FLOORPLAN_TARGETS)
 source $::env(HOOK_DIR)/sram_query.tcl
 source $::env(HOOK_DIR)/sram_cells.tcl
 

@@ -16,6 +16,20 @@ proc is_sram {inst} {
   return [string match sky130_sram_* [[$inst getMaster] getName]]
 }
 
+# The roles that the floorplan targets place, column by column.
+proc sram_roles {} {
+  if {![info exists ::sram_columns]} {
+    source $::env(FLOORPLAN_TARGETS)
+  }
+  set roles {}
+  foreach column $::sram_columns {
+    foreach entry [lrange $column 1 end] {
+      lappend roles [lindex $entry 0]
+    }
+  }
+  return $roles
+}
+
 proc find_srams {block} {
   set srams [dict create]
   foreach inst [$block getInsts] {
@@ -31,7 +45,7 @@ proc find_srams {block} {
     }
     dict set srams $role $inst
   }
-  set wanted {dl_rx dl_ref coef fft_a hist0 hist1 hist2 hist3 taps0 taps1 taps2 taps3 ovl fft_s}
+  set wanted [sram_roles]
   foreach role $wanted {
     if {![dict exists $srams $role]} {
       error "no SRAM found for $role"

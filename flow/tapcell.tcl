@@ -1,4 +1,4 @@
-source $::env(HOOK_DIR)/floorplan_targets.tcl
+source $::env(FLOORPLAN_TARGETS)
 
 # KEEP-OUTS AND TAPS
 # Rows are cut back to the halo around every SRAM. Pieces shorter than

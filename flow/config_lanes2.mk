@@ -1,0 +1,16 @@
+include $(abspath $(dir $(DESIGN_CONFIG)))/config.mk
+
+# TWO-LANE DERIVATIVE
+# The four-lane settings with the derivative's outline and floorplan
+# targets, on the updated kit. PLATFORM_DIR is a copy of the platform made
+# by flow/lanes2.mk, whose layer RC and typical Liberty are the kit
+# update's, so that every stage's estimates take the raised wire
+# capacitance.
+KIT_UPDATE = $(abspath $(WORK_HOME)/../kit-update)
+export SLOW_LIB_FILES = $(KIT_UPDATE)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(KIT_UPDATE)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_FAST_LIBS)
+export DONT_USE_CELLS = $(addprefix sky130_fd_sc_hd__,mux2_1 mux2i_1 mux4_1 clkbuf_1 dlygate4sd1_1 dlymetal6s2s_1)
+
+# FLOORPLAN
+export DIE_AREA = 0 0 2407.56 1608.64
+export CORE_AREA = 5.52 5.44 2402.04 1603.20
