@@ -132,12 +132,16 @@ CLEAN_DIRS += $(METAL_DIR)
 # A metal revision stands on base layers whose masks exist, so the frozen
 # and kit-update databases must be those of the release that made them:
 # the final DEF after its header, and the GDS with no layer allowed to
-# differ. BASE_REFERENCE names that release's build folder.
-base-compare: $(LAYOUT_FINAL_DEF) $(LAYOUT_GDS) $(ECO_DEF) $(ECO_GDS)
+# differ. Metal revision 1 is held to that release's too, since changes in
+# scripts that the derivative shares must leave it as it was.
+# BASE_REFERENCE names that release's build folder.
+base-compare: $(LAYOUT_FINAL_DEF) $(LAYOUT_GDS) $(ECO_DEF) $(ECO_GDS) $(METAL_DEF) $(METAL_GDS)
 	@test -n "$(BASE_REFERENCE)" || { echo "BASE_REFERENCE is not set: no build to compare the base layers with"; exit 1; }
 	python3 scripts/def_body.py $(BASE_REFERENCE)/layout/longyan_ec.final.def $(LAYOUT_FINAL_DEF)
 	python3 scripts/def_body.py $(BASE_REFERENCE)/eco/longyan_ec_eco.def $(ECO_DEF)
+	python3 scripts/def_body.py $(BASE_REFERENCE)/metal/longyan_ec_metal.def $(METAL_DEF)
 	GDS_LAYERS_ALLOWED= python3 scripts/gds_layers.py $(BASE_REFERENCE)/layout/longyan_ec.gds $(LAYOUT_GDS)
 	GDS_LAYERS_ALLOWED= python3 scripts/gds_layers.py $(BASE_REFERENCE)/eco/longyan_ec_eco.gds $(ECO_GDS)
+	GDS_LAYERS_ALLOWED= python3 scripts/gds_layers.py $(BASE_REFERENCE)/metal/longyan_ec_metal.gds $(METAL_GDS)
 
 .PHONY: base-compare
