@@ -3,9 +3,10 @@
 # clusters, the farthest logic cell from a cluster that holds every kind,
 # and the starting utilization without and with the spares. With
 # SPARES_BASE, the DEF that the spares started from, it also counts the
-# spares used and left. It fails on a logic cell more than 200 um from a
-# full cluster, on a cluster that lacks a kind, and on fewer than half of
-# a kind left unused. SPARES_OPTIONS passes other limits.
+# spares used and left. It fails on a logic cell farther from a full
+# cluster than the targets' ::spare_limit, on a cluster that lacks a kind,
+# and on fewer than half of a kind left unused. SPARES_OPTIONS passes other
+# limits.
 SPARES_DEF ?= $(LAYOUT_FINAL_DEF)
 SPARES_BASE ?=
 SPARES_START_DEF ?= $(LAYOUT_FLOORPLAN_DEF)

@@ -1,4 +1,4 @@
-source $::env(HOOK_DIR)/floorplan_targets.tcl
+source $::env(FLOORPLAN_TARGETS)
 source $::env(HOOK_DIR)/sram_query.tcl
 source $::env(HOOK_DIR)/sram_cells.tcl
 
@@ -9,8 +9,22 @@ read_def $::env(LAYOUT_DEF)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set srams [find_srams $block]
 set failures 0
+
+# SRAM LOOKUP
+# A set of macros that differs from the targets' roles is a finding of the
+# orientation check. The other checks go on with the SRAMs whose role is
+# known.
+set lookup_problem ""
+if {[catch {find_srams $block} srams]} {
+  set lookup_problem $srams
+  set srams [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_sram $inst] && [sram_role [$inst getName]] ne ""} {
+      dict set srams [sram_role [$inst getName]] $inst
+    }
+  }
+}
 
 proc report {name problems {summary ""}} {
   if {[llength $problems] == 0} {
@@ -37,6 +51,9 @@ proc box_um {inst} {
 # Turned at the column ends and unturned in the middle, with port 0's write
 # data (din0) and control (csb0) on the sides that the columns list.
 set problems {}
+if {$lookup_problem ne ""} {
+  lappend problems $lookup_problem
+}
 set listed {}
 foreach column $::sram_columns {
   if {[lindex $column 0] ni {W E}} {
@@ -210,8 +227,15 @@ set east_room 0.0
 if {[dict size $extents] > 0} {
   set east_room [expr {$core_x1 - [lindex [dict get $extents [lindex [dict keys $extents] end]] 1]}]
 }
-report "SRAM positions" $problems [format " (channels %s um; middles from the core edge %s um; east room %.2f um)" \
-  [join $channels {, }] [join $insets {, }] $east_room]
+set summary {}
+if {[llength $channels] > 0} {
+  lappend summary "channels [join $channels {, }] um"
+}
+if {[llength $insets] > 0} {
+  lappend summary "middles from the core edge [join $insets {, }] um"
+}
+lappend summary [format "east room %.2f um" $east_room]
+report "SRAM positions" $problems " ([join $summary {; }])"
 
 # KEEP-OUTS
 # No row and no standard cell within the halo of an SRAM.
@@ -252,9 +276,11 @@ foreach inst [$block getInsts] {
 report "keep-outs" $problems " ($::macro_halo um around each SRAM, $cells cells)"
 
 # PIN SIDES
-# The regions that the pin placement was given: west and east through the
-# channels of the end columns, 12 um past their ends, north over the gaps
-# beside hist1, and south clear of the south row.
+# The regions that the pin placement was given, from the targets: a channel
+# region reaches 12 um past the channel's ends, a gap region spans the gap
+# between its two macros. Reset and scan control stand in the gap of the
+# south row nearest the middle of the reset gap, and the scan ports in any
+# gap of that row.
 proc channel_span {upper lower} {
   set top [lindex [box_um [dict get $::srams $upper]] 1]
   set bottom [lindex [box_um [dict get $::srams $lower]] 3]
@@ -267,13 +293,33 @@ proc within {value span} {
   return [expr {$value >= [lindex $span 0] - 0.005 && $value <= [lindex $span 1] + 0.005}]
 }
 set ::srams $srams
-set regions [list \
-  {^(clk|rx_.*)$} W [channel_span dl_rx coef] "dl_rx/coef channel" \
-  {^ref_} W [channel_span coef dl_ref] "coef/dl_ref channel" \
-  {^tx_} E [channel_span hist3 fft_s] "hist3/fft_s channel" \
-  {^s_axi_(ar|r)} N [gap_span hist0 hist1] "gap between hist0 and hist1" \
-  {^(aclk|s_axi_(aw|w|b).*)$} N [gap_span hist1 ovl] "gap between hist1 and ovl" \
-  {^(rst_n|aresetn|scan_.*)$} S {} "gap of the south row"]
+set problems {}
+set regions {}
+set edges {left W right E top N bottom S}
+foreach region $::pin_regions {
+  lassign $region side patterns kind first second
+  if {![dict exists $edges $side]} {
+    lappend problems "pin region {$region} is on side $side, left, right, top or bottom wanted"
+    continue
+  }
+  if {![dict exists $srams $first] || ![dict exists $srams $second]} {
+    lappend problems "pin region {$region} names an SRAM that is not placed"
+    continue
+  }
+  switch $kind {
+    channel {
+      lappend regions $patterns [dict get $edges $side] [channel_span $first $second] "$first/$second channel"
+    }
+    gap {
+      lappend regions $patterns [dict get $edges $side] [gap_span $first $second] "gap between $first and $second"
+    }
+    default {
+      lappend problems "pin region {$region} is a $kind, channel or gap wanted"
+    }
+  }
+}
+
+# Gaps of the south row, the strips at both ends included
 set south_boxes {}
 foreach column $::sram_columns {
   foreach entry [lrange $column 1 end] {
@@ -283,8 +329,35 @@ foreach column $::sram_columns {
     }
   }
 }
+set south_gaps {}
+set west $core_x0
+foreach box [lsort -real -index 0 $south_boxes] {
+  if {[lindex $box 0] - $west >= 20.0} {
+    lappend south_gaps [list $west [lindex $box 0]]
+  }
+  set west [lindex $box 2]
+}
+if {$core_x1 - $west >= 20.0} {
+  lappend south_gaps [list $west $core_x1]
+}
+set reset_span {}
+if {[llength $::reset_gap] != 2 || ![dict exists $srams [lindex $::reset_gap 0]] || ![dict exists $srams [lindex $::reset_gap 1]]} {
+  lappend problems "reset gap {$::reset_gap} does not name two placed SRAMs"
+} else {
+  lassign [gap_span {*}$::reset_gap] gap_west gap_east
+  set middle [expr {($gap_west + $gap_east) / 2.0}]
+  foreach gap $south_gaps {
+    set distance [expr {abs(([lindex $gap 0] + [lindex $gap 1]) / 2.0 - $middle)}]
+    if {$reset_span eq "" || $distance < $reset_distance} {
+      set reset_span $gap
+      set reset_distance $distance
+    }
+  }
+}
+lappend regions {rst_n aresetn scan_en scan_mode} S $reset_span "south gap nearest the gap between [join $::reset_gap { and }]"
+lappend regions {scan_in* scan_out*} S {} "gaps of the south row"
+
 set die [$block getDieArea]
-set problems {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -299,40 +372,64 @@ foreach bterm [$block getBTerms] {
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
   set edge [expr {[$box xMin] <= [$die xMin] ? "W" : [$box xMax] >= [$die xMax] ? "E" : [$box yMax] >= [$die yMax] ? "N" : [$box yMin] <= [$die yMin] ? "S" : "inside"}]
-  set matched 0
-  foreach {pattern side span label} $regions {
-    if {![regexp $pattern $name]} {
-      continue
-    }
-    set matched 1
-    if {$side eq "S"} {
-      set inside 1
-      foreach south $south_boxes {
-        if {$x > [lindex $south 0] && $x < [lindex $south 2]} {
-          set inside 0
-        }
+  set matches {}
+  foreach {patterns side span label} $regions {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend matches $side $span $label
+        break
       }
-    } else {
-      set inside [within [expr {$side in {W E} ? $y : $x}] $span]
     }
-    if {$edge ne $side || !$inside} {
-      lappend problems [format "%s at %s (%s, %s), %s in the %s wanted" $name $edge $x $y $side $label]
-    }
-    break
   }
-  if {!$matched} {
+  if {[llength $matches] == 0} {
     lappend problems "$name has no side in the plan"
+    continue
+  }
+  if {[llength $matches] > 3} {
+    lappend problems "$name falls in more than one region: [join [lmap {side span label} $matches {set label}] {, }]"
+    continue
+  }
+  lassign $matches side span label
+  if {$side eq "S" && $span eq ""} {
+    set inside 0
+    foreach gap $south_gaps {
+      if {[within $x $gap]} {
+        set inside 1
+      }
+    }
+  } else {
+    set inside [within [expr {$side in {W E} ? $y : $x}] $span]
+  }
+  if {$edge ne $side || !$inside} {
+    lappend problems [format "%s at %s (%s, %s), %s in the %s wanted" $name $edge $x $y $side $label]
   }
 }
 report "pin sides" $problems " ([llength [$block getBTerms]] ports)"
 
 # ROUTING LAYERS
-set config [read [open $::env(LAYOUT_CONFIG)]]
+# A derivative's settings include the four-lane ones from the same folder,
+# and the last setting of a variable wins, as in make.
 set problems {}
-regexp -line {^export MIN_ROUTING_LAYER = (\S+)} $config -> min_layer
-regexp -line {^export MAX_ROUTING_LAYER = (\S+)} $config -> max_layer
+set config_path $::env(LAYOUT_CONFIG)
+set config ""
+foreach line [split [read [open $config_path]] \n] {
+  if {![regexp {^include\s+(.+)$} $line -> path]} {
+    append config $line \n
+    continue
+  }
+  set path [string map [list {$(abspath $(dir $(DESIGN_CONFIG)))} [file dirname $config_path]] [string trim $path]]
+  if {![file readable $path]} {
+    lappend problems "cannot read $path, which [file tail $config_path] includes"
+    continue
+  }
+  append config [read [open $path]]
+}
+foreach name {min_layer max_layer} setting {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  set found [regexp -all -inline -line "^export $setting = (\\S+)" $config]
+  set $name [expr {[llength $found] > 0 ? [lindex $found end] : "nothing"}]
+}
 if {$min_layer ne [lindex $::signal_layers 0] || $max_layer ne [lindex $::signal_layers end]} {
-  lappend problems "config.mk routes signals on $min_layer to $max_layer, [lindex $::signal_layers 0] to [lindex $::signal_layers end] wanted"
+  lappend problems "[file tail $config_path] routes signals on $min_layer to $max_layer, [lindex $::signal_layers 0] to [lindex $::signal_layers end] wanted"
 }
 set straps {}
 foreach name {VDD VSS} {

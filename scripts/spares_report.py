@@ -24,8 +24,9 @@ class Failure(Exception):
 
 # FLOORPLAN TARGETS
 def read_targets(path):
-    """Spare kinds with their masters, the tie cell included, and the SRAM
-    keep-out, from the floorplan targets."""
+    """Spare kinds with their masters, the tie cell included, the SRAM
+    keep-out and the farthest a logic cell may stand from a full cluster,
+    from the floorplan targets."""
     try:
         text = open(path).read()
     except OSError as error:
@@ -33,12 +34,14 @@ def read_targets(path):
     kinds = re.search(r"^set ::spare_kinds\s*\{(.*?)\}", text, re.M | re.S)
     tie = re.search(r"^set ::spare_tie\s+(\S+)", text, re.M)
     halo = re.search(r"^set ::macro_halo\s+([\d.]+)", text, re.M)
-    if not (kinds and tie and halo) or len(kinds.group(1).split()) % 3:
-        raise Failure(f"{path} sets no ::spare_kinds (kind, master and count), ::spare_tie or ::macro_halo")
+    limit = re.search(r"^set ::spare_limit\s+([\d.]+)", text, re.M)
+    if not (kinds and tie and halo and limit) or len(kinds.group(1).split()) % 3:
+        raise Failure(f"{path} sets no ::spare_kinds (kind, master and count), ::spare_tie, ::macro_halo "
+                      f"or ::spare_limit")
     words = kinds.group(1).split()
     masters = dict(zip(words[0::3], words[1::3]))
     masters["tie"] = tie.group(1)
-    return masters, float(halo.group(1))
+    return masters, float(halo.group(1)), float(limit.group(1))
 
 
 # LEF
@@ -258,7 +261,9 @@ def cell_area(design, lef, spares):
 # REPORT
 def report(args):
     failures = []
-    kinds, halo = read_targets(args.targets)
+    kinds, halo, limit = read_targets(args.targets)
+    if args.max_distance is None:
+        args.max_distance = limit
     lef = read_lef(args.lefs.split())
     design = Design(args.def_file, nets=args.base is not None)
     spares = spares_of(design)
@@ -385,9 +390,10 @@ def main():
     parser.add_argument("--base", help="DEF that the spares started from, to count those used")
     parser.add_argument("--start", help="floorplan DEF for the starting utilization")
     parser.add_argument("--targets", required=True,
-                        help="floorplan targets, for the spare kinds and the SRAM keep-out")
-    parser.add_argument("--max-distance", type=float, default=200.0,
-                        help="most Manhattan distance in um from a logic cell to a full cluster")
+                        help="floorplan targets, for the spare kinds, the SRAM keep-out and the distance limit")
+    parser.add_argument("--max-distance", type=float,
+                        help="most Manhattan distance in um from a logic cell to a full cluster, "
+                             "in place of the targets' ::spare_limit")
     parser.add_argument("--cluster-reach", type=float, default=50.0,
                         help="most Manhattan distance in um from a spare to its cluster's centre")
     parser.add_argument("--min-left", type=float, default=0.5,

@@ -1,4 +1,4 @@
-source $::env(HOOK_DIR)/floorplan_targets.tcl
+source $::env(FLOORPLAN_TARGETS)
 source $::env(HOOK_DIR)/sram_query.tcl
 
 # STARTING UTILIZATION
@@ -57,9 +57,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $macro_sizes] != 14} {
-  error "[llength $macro_sizes] SRAMs found, 14 expected"
-}
+
+# The roles come from the targets' columns, so a macro too many or too few
+# stops the script here.
+set srams [find_srams $block]
+
 set total_cells [expr {$cell_area + $scan_area}]
 
 set macro_area 0.0
@@ -126,9 +128,22 @@ set free [expr {$core_total - $macro_area - $keepout}]
 set utilization [expr {$total_cells / $free}]
 
 # OUTLINE FOR THE TARGET
-set long [lindex [lsort -real -decreasing [concat {*}$macro_sizes]] 0]
-set short [lindex [lsort -real -index 1 -decreasing $macro_sizes] 0 1]
-set column_width [expr {6 * $short + [tcl::mathop::+ {*}$::column_gaps]}]
+# Each column is as wide as its widest turned macro's short side. A middle
+# macro stands unturned and may reach into the gap beside its column.
+if {[llength $::column_gaps] != [llength $::sram_columns] - 1} {
+  error "[llength $::column_gaps] column gaps given for [llength $::sram_columns] columns"
+}
+set column_width [tcl::mathop::+ {*}$::column_gaps]
+foreach column $::sram_columns {
+  set widest 0.0
+  foreach entry [lrange $column 1 end] {
+    lassign $entry role place
+    if {$place ne "M"} {
+      set widest [expr {max($widest, [sram_height [dict get $srams $role]])}]
+    }
+  }
+  set column_width [expr {$column_width + $widest}]
+}
 set needed_core [expr {$total_cells / $::target_utilization + $macro_area + $keepout_estimate}]
 set width [expr {max(sqrt($needed_core * $::aspect_ratio), $column_width)}]
 set site 0.46
@@ -163,7 +178,10 @@ if {abs($utilization - $::target_utilization) > $::utilization_tolerance} {
 set outline_failures {}
 set die_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
 if {$die_area > $::max_die_area_um2} {
-  lappend outline_failures [format "die of %.3f mm2 is over %.1f mm2" [expr {$die_area / 1e6}] [expr {$::max_die_area_um2 / 1e6}]]
+  lappend outline_failures [format "die of %.3f mm2 is over %.2f mm2" [expr {$die_area / 1e6}] [expr {$::max_die_area_um2 / 1e6}]]
+}
+if {$core_x1 - $core_x0 < $column_width - 0.005} {
+  lappend outline_failures [format "core is %.2f um wide, the columns need %.2f um" [expr {$core_x1 - $core_x0}] $column_width]
 }
 if {abs(($die_x1 - $die_x0) / ($die_y1 - $die_y0) - $::aspect_ratio) > 0.01 * $::aspect_ratio} {
   lappend outline_failures "die is not 3:2"
