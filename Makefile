@@ -157,7 +157,8 @@ own-checks: place
 	mkdir -p $(SIGNOFF_OUT)
 	-$(MAKE) --no-print-directory check-floorplan > $(SIGNOFF_OUT)/floorplan.log 2>&1
 	cat $(SIGNOFF_OUT)/floorplan.log
-	python3 scripts/own_checks.py --expect "$(FLOORPLAN_CHECKS)" signoff/pending $(SIGNOFF_OUT)/floorplan.log
+	python3 scripts/own_checks.py --expect "$(FLOORPLAN_CHECKS)" $(if $(OWN_CHECKS_PREFIX),--prefix $(OWN_CHECKS_PREFIX)) \
+	  signoff/pending $(SIGNOFF_OUT)/floorplan.log
 
 # LAYOUT CHECKS
 # The routed design against sign-off's layout and timing groups: an illegal
@@ -237,6 +238,8 @@ metal-checks: metal
 # Every part runs even after one fails, and the target fails at the end.
 # The metal revision is built after the other two are signed off, so that
 # a failure in its build leaves their verdicts standing.
+# The two-lane derivative is signed off last, in its own build folder.
+ifneq ($(PRODUCT),lanes2)
 signoff: finish eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -v || status=1; \
@@ -251,7 +254,9 @@ signoff: finish eco
 	else \
 	  echo "FAIL metal: the metal revision was not built"; status=1; \
 	fi; \
+	$(MAKE) --no-print-directory lanes2-signoff || { echo "FAIL lanes2-signoff"; status=1; }; \
 	exit $$status
+endif
 
 .PHONY: signoff eco-checks metal-checks
 
@@ -270,10 +275,22 @@ tools-present:
 # and the equivalence of the routed netlist, the early sign-off of the
 # placed design, the scan shift through every chain, the four-state reset
 # check, our own floorplan and scan checks, and the kit update's views with
-# the ECO and its count.
-ci: tools-present model-check bench metal-model-check metal-function synth equivalence early own-checks layout-checks equivalence-final scan-shift xprop sram-slew kit-update-check eco-count
+# the ECO and its count. The derivative's own list (flow/lanes2.mk) runs
+# beside it, each with its own log, and either failing fails the target.
+ci-main: tools-present model-check bench metal-model-check metal-function synth equivalence early own-checks layout-checks equivalence-final scan-shift xprop sram-slew kit-update-check eco-count
 
-.PHONY: bench model-check metal-function early own-checks layout-checks ci
+ifneq ($(PRODUCT),lanes2)
+ci:
+	mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory ci-main > $(BUILD)/ci-main.log 2>&1 & main=$$!; \
+	$(MAKE) --no-print-directory lanes2-ci > $(BUILD)/ci-lanes2.log 2>&1 & lanes2=$$!; \
+	wait $$main; main_status=$$?; wait $$lanes2; lanes2_status=$$?; \
+	tail -n 40 $(BUILD)/ci-main.log; tail -n 40 $(BUILD)/ci-lanes2.log; \
+	echo "four-lane steps: exit $$main_status; derivative steps: exit $$lanes2_status"; \
+	test $$main_status -eq 0 -a $$lanes2_status -eq 0
+endif
+
+.PHONY: bench model-check metal-function early own-checks layout-checks ci ci-main
 
 # CLEAN
 

@@ -12,5 +12,9 @@ export FAST_LIB_FILES = $(KIT_UPDATE)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SR
 export DONT_USE_CELLS = $(addprefix sky130_fd_sc_hd__,mux2_1 mux2i_1 mux4_1 clkbuf_1 dlygate4sd1_1 dlymetal6s2s_1)
 
 # FLOORPLAN
-export DIE_AREA = 0 0 2407.56 1608.64
-export CORE_AREA = 5.52 5.44 2402.04 1603.20
+# The 56% starting utilization gives a 3.87 mm2 die, on which every
+# arrangement overflowed global routing by 35,000 tracks or more (run 31).
+# Five turned columns and the gaps that their ports need take 2558 um of
+# core width, and the 3:2 outline follows from that.
+export DIE_AREA = 0 0 2569.10 1713.60
+export CORE_AREA = 5.52 5.44 2563.58 1708.16

@@ -9,22 +9,25 @@ set ::max_die_area_um2 3.89e6
 # analysis buffer, lane 0, lane 1 and the synthesis memories. Each gives
 # the side its turned macros align to, then its macros: role, place in the
 # column (N or S), side of port 0's write data and side of port 0's
-# control.
+# control. Each lane turns its history and its taps' first port away from
+# the other lane, so that the middle gap carries only the taps' second
+# ports (run 31).
 set ::sram_columns {
   {W {dl_rx N E S} {dl_ref S E N}}
   {W {coef N E S} {fft_a S W N}}
-  {W {hist0 N E S} {taps0 S E N}}
-  {W {hist1 N W S} {taps1 S W N}}
+  {W {hist0 N W S} {taps0 S W N}}
+  {W {hist1 N E S} {taps1 S E N}}
   {W {ovl N W S} {fft_s S W N}}
 }
 
 # MACRO SPACING
-# Gaps between the columns, sized from the SRAM buses that face each one.
-# Both lanes' buses face the middle gap. What is left of the core's width
+# Gaps between the columns, from the SRAM ports that face each one: four
+# in the outer gaps, two in the middle one, in a band about half as tall
+# as the four-lane design's (run 31). What is left of the core's width
 # east of the last column serves the second ports of ovl and fft_s.
-set ::column_gaps {66.00 62.00 100.00 62.00}
+set ::column_gaps {110.00 120.00 110.00 115.00}
 set ::macro_halo 5.0                      ;# rows kept this far from every SRAM
-set ::routing_reserve 40.0                ;# soft keep-out on faces towards gaps, channels and core edges
+set ::routing_reserve 20.0                ;# soft keep-out on faces towards gaps, channels and core edges
 set ::edge_strip 0.0                      ;# single-port macros stand flush with the core edge
 set ::driver_strip 20.0                   ;# halo plus 14 um of rows, or the row cutter drops them
 set ::middle_inset 25.0                   ;# halo plus 20 um of rows; a 15 um piece is dropped
@@ -61,8 +64,8 @@ set ::scan_chain_spread 1                 ;# longest chain minus shortest, in fl
 
 # SPARES
 # Kind, master and count in each cluster. Every master is one that the kit
-# update keeps. The reach leaves 15 um of the 190 um target for the spread
-# of a cluster's own cells round its point.
+# update keeps. Placed logic stood up to 25 um farther from a full cluster
+# than the reach (run 31), so the reach leaves 35 um of the 190 um target.
 set ::spare_kinds {
   nand2 sky130_fd_sc_hd__nand2_2  2
   nor2  sky130_fd_sc_hd__nor2_2   2
@@ -75,7 +78,7 @@ set ::spare_kinds {
   diode sky130_fd_sc_hd__diode_2  1
 }
 set ::spare_tie sky130_fd_sc_hd__conb_1
-set ::spare_reach 175.0
+set ::spare_reach 155.0
 set ::spare_limit 190.0                   ;# farthest logic cell from a full cluster
 
 # LAYERS

@@ -237,7 +237,7 @@ clock-latency: $(LAYOUT_SRAM_VIEWS)
 	    slow) libs="$(LAYOUT_LIBS_slow)"; rules="$(LAYOUT_RCX_slow)";; \
 	    fast) libs="$(LAYOUT_LIBS_fast)"; rules="$(LAYOUT_RCX_fast)";; \
 	  esac; \
-	  out=$$(LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_LIBS="$$libs" LAYOUT_DEF=$(LAYOUT_LATENCY_DEF) \
+	  out=$$(LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_LIBS="$$libs" LAYOUT_DEF=$(LAYOUT_LATENCY_DEF) LAYOUT_SET_RC=$(LAYOUT_SET_RC) \
 	    LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_RCX_RULES="$$rules" LAYOUT_SPEF=$(LAYOUT_DIR)/latency_$$corner.spef \
 	    SIGNOFF_MODE=$$mode LAYOUT_CORNER=$$corner \
 	    $(LAYOUT_CHECK_EXE) -no_init -exit $(CURDIR)/scripts/clock_latency.tcl 2>&1); status=$$?; \
@@ -251,7 +251,7 @@ clock-latency: $(LAYOUT_SRAM_VIEWS)
 LAYOUT_TREE_DEF ?= $(LAYOUT_RESULTS)/4_cts.def
 
 clock-tree: $(LAYOUT_SRAM_VIEWS)
-	@out=$$(LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_LIBS="$(LAYOUT_LIBS_slow)" LAYOUT_DEF=$(LAYOUT_TREE_DEF) \
+	@out=$$(LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_LIBS="$(LAYOUT_LIBS_slow)" LAYOUT_DEF=$(LAYOUT_TREE_DEF) LAYOUT_SET_RC=$(LAYOUT_SET_RC) \
 	  LAYOUT_SDC=$(LAYOUT_SDC) SIGNOFF_MODE=func \
 	  $(LAYOUT_CHECK_EXE) -no_init -exit $(CURDIR)/scripts/clock_tree.tcl 2>&1); status=$$?; \
 	  printf '%s\n' "$$out" | grep -E '^(TREE|SINKS|LEVEL|GATE|TRUNK|Error)'; \

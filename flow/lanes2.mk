@@ -22,6 +22,10 @@ SLOW_LIB = $(KIT_UPDATE_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 LANES2_BANNED = $(addprefix sky130_fd_sc_hd__,mux2_1 mux2i_1 mux4_1 clkbuf_1 dlygate4sd1_1 dlymetal6s2s_1)
 SYNTH_DONT_USE = $(LANES2_BANNED)
 
+# Placement and routing repeat exactly only at a fixed thread count, and
+# the derivative's arrangement was judged at four (run 31).
+override NUM_CORES = 4
+
 LAYOUT_DIR = $(CURDIR)/$(BUILD)/layout
 LAYOUT_CONFIG = $(CURDIR)/flow/config_lanes2.mk
 LAYOUT_PLATFORM = $(CURDIR)/$(BUILD)/platform/sky130hd
@@ -59,3 +63,64 @@ LAYOUT_TARGETS = $(CURDIR)/flow/floorplan_targets_lanes2.tcl
 
 # FUNCTION
 bench: sources
+
+# OWN CHECKS
+# Our own rows of the derivative in signoff/pending start with "lanes2-".
+OWN_CHECKS_PREFIX = lanes2-
+
+# BANNED CELLS
+# No banned cell in the synthesized netlist, the routed netlist or the final
+# DEF, each counted by scripts/banned_cells.py with no banned cell allowed.
+banned-cells-check: finish
+	status=0; \
+	for file in $(SYNTH_DIR)/$(DESIGN).v $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_FINAL_DEF); do \
+	  out=$$(python3 scripts/banned_cells.py $$file --max 0) || status=1; \
+	  printf '%s: %s\n' $$file "$$(printf '%s\n' "$$out" | tail -n 1)"; \
+	done; \
+	exit $$status
+
+# A copy of the synthesized netlist with one mux2_2 turned into mux2_1 must
+# fail the check.
+BANNED_FAULT_DIR = $(BUILD)/banned-fault
+
+banned-cells-fault: $(SYNTH_DIR)/$(DESIGN).v
+	mkdir -p $(BANNED_FAULT_DIR)
+	sed '0,/^ *sky130_fd_sc_hd__mux2_2 /s//  sky130_fd_sc_hd__mux2_1 /' $< > $(BANNED_FAULT_DIR)/netlist.v
+	grep -q '^ *sky130_fd_sc_hd__mux2_1 ' $(BANNED_FAULT_DIR)/netlist.v || { echo "no mux2_2 to turn into mux2_1"; exit 1; }
+	if python3 scripts/banned_cells.py $(BANNED_FAULT_DIR)/netlist.v --max 0 > $(BANNED_FAULT_DIR)/check.log; then \
+	  cat $(BANNED_FAULT_DIR)/check.log; echo "FAULT NOT FOUND: a netlist with mux2_1 passed"; exit 1; \
+	fi
+	grep -q 'FAIL banned cells: 1 over the limit of 0' $(BANNED_FAULT_DIR)/check.log
+	@echo "FAULT FOUND: the netlist with one mux2_1 fails the banned-cell check"
+
+.PHONY: banned-cells-check banned-cells-fault
+
+# HAND-OFF VIEWS
+# The derivative's views, extracted and timed on the updated kit.
+VIEWS_NAME = longyan_ec_lanes2
+VIEWS_OUT = $(BUILD)/handoff/$(VIEWS_NAME)
+VIEWS_RCX_DIR = $(KIT_UPDATE_DIR)/rcx
+VIEWS_CELL_LIB_DIR = $(KIT_UPDATE_DIR)/lib
+
+# SIGN-OFF
+# The whole sign-off of the derivative and our own checks. Every part runs
+# even after one fails, and the target fails at the end.
+LANES2_OWN_CHECKS = own-checks scan-shift xprop sram-slew banned-cells-check spares clock-latency check-model
+
+signoff: finish
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -v || status=1; \
+	for check in $(LANES2_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# CONTINUOUS INTEGRATION
+# The derivative's model and vectors, testbench, coverage and mutants,
+# synthesis and its equivalence, the layout through detailed routing with
+# its checks and the routed netlist's equivalence, the early sign-off, the
+# scan shift, the four-state reset check, our own floorplan and scan
+# checks, and the banned-cell check.
+ci: tools-present bench synth equivalence early own-checks layout-checks equivalence-final scan-shift xprop sram-slew banned-cells-check
+
+.PHONY: signoff ci

@@ -13,19 +13,11 @@ BANNED = {
 }
 
 
-def main():
-    args = sys.argv[1:]
-    limit = None
-    if len(args) == 3 and args[1] == "--max":
-        limit = int(args[2])
-        args = args[:1]
-    if len(args) != 1:
-        print("usage: banned_cells.py DEF [--max N]")
-        return 2
-    counts = {name: 0 for name in BANNED}
+# Instances by master, from a DEF's COMPONENTS section.
+def count_def(path, counts):
     components = None
     in_section = False
-    with open(args[0]) as handle:
+    with open(path) as handle:
         for line in handle:
             if line.startswith("COMPONENTS"):
                 in_section = True
@@ -40,9 +32,43 @@ def main():
                     components += 1
                     if match.group(1) in counts:
                         counts[match.group(1)] += 1
-    if not components:
-        print(f"FAIL banned cells: no COMPONENTS section in {args[0]}")
-        return 1
+    return components
+
+
+# Kit cell instances of a flat Verilog netlist, one per line that names a
+# sky130 master and then an instance.
+def count_netlist(path, counts):
+    components = 0
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*(sky130_\w+)\s+\S+\s*\(", line)
+            if match:
+                components += 1
+                if match.group(1) in counts:
+                    counts[match.group(1)] += 1
+    return components
+
+
+def main():
+    args = sys.argv[1:]
+    limit = None
+    if len(args) == 3 and args[1] == "--max":
+        limit = int(args[2])
+        args = args[:1]
+    if len(args) != 1:
+        print("usage: banned_cells.py DEF|NETLIST.v [--max N]")
+        return 2
+    counts = {name: 0 for name in BANNED}
+    if args[0].endswith(".v"):
+        components = count_netlist(args[0], counts)
+        if not components:
+            print(f"FAIL banned cells: no cell instance in {args[0]}")
+            return 1
+    else:
+        components = count_def(args[0], counts)
+        if not components:
+            print(f"FAIL banned cells: no COMPONENTS section in {args[0]}")
+            return 1
     total = sum(counts.values())
     for name, count in counts.items():
         print(f"{name:36s} {count:6d}  (swap to {BANNED[name]})")

@@ -13,7 +13,7 @@ set_propagated_clock [all_clocks]
 # PARASITICS
 # Extracted on a routed layout, estimated from placement before that. The
 # timer sees the extracted wires only once they are read back as SPEF.
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source $::env(LAYOUT_SET_RC)
 if {[info exists ::env(LAYOUT_RCX_RULES)] && $::env(LAYOUT_RCX_RULES) ne ""} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(LAYOUT_RCX_RULES)

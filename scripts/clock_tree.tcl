@@ -9,7 +9,7 @@ read_def $::env(LAYOUT_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source $::env(LAYOUT_SET_RC)
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

@@ -3,7 +3,10 @@ import re
 import sys
 
 
-def pending_keys(path):
+# Our own rows have keys without a colon. A key of another product starts
+# with that product's name and a hyphen (lanes2-util), since check names
+# hold no hyphen.
+def pending_keys(path, prefix):
     keys = {}
     with open(path) as handle:
         for line in handle:
@@ -11,7 +14,11 @@ def pending_keys(path):
             if not line or line.startswith("#"):
                 continue
             key = line.split()[0]
-            if ":" not in key:
+            if ":" in key:
+                continue
+            if prefix and key.startswith(prefix):
+                keys[key[len(prefix):]] = line[len(key):].strip()
+            elif not prefix and "-" not in key:
                 keys[key] = line[len(key):].strip()
     return keys
 
@@ -19,13 +26,17 @@ def pending_keys(path):
 def main():
     args = sys.argv[1:]
     expected = []
-    if len(args) >= 2 and args[0] == "--expect":
-        expected = [name.strip().replace(" ", "_") for name in args[1].split(",")]
+    prefix = ""
+    while len(args) >= 2 and args[0] in ("--expect", "--prefix"):
+        if args[0] == "--expect":
+            expected = [name.strip().replace(" ", "_") for name in args[1].split(",")]
+        else:
+            prefix = args[1]
         args = args[2:]
     if len(args) < 2:
-        print("usage: own_checks.py [--expect NAME,...] PENDING LOG...")
+        print("usage: own_checks.py [--expect NAME,...] [--prefix PRODUCT-] PENDING LOG...")
         return 2
-    keys = pending_keys(args[0])
+    keys = pending_keys(args[0], prefix)
     failed = []
     passed = []
     for log in args[1:]:
@@ -47,13 +58,13 @@ def main():
             status = 1
     for key, log in failed:
         if key in keys:
-            print(f"OPEN {key}: {keys[key]}")
+            print(f"OPEN {prefix}{key}: {keys[key]}")
         else:
             print(f"FAIL {key} ({log}) is not listed in {args[0]}")
             status = 1
     for key in keys:
         if key in (name for name, _ in passed) and key not in (name for name, _ in failed):
-            print(f"FAIL {key} passes, so its pending row must go")
+            print(f"FAIL {prefix}{key} passes, so its pending row must go")
             status = 1
     print(f"own checks: {len(passed)} passed, {len(failed)} failed, "
           f"{sum(1 for key, _ in failed if key in keys)} of them pending")
