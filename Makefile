@@ -142,7 +142,7 @@ $(LAYOUT_RESULTS)/6_final.v: $(LAYOUT_FINAL_DEF) ;
 .PHONY: scan-shift
 scan-shift: $(SCAN_NETLIST)
 	mkdir -p $(SCAN_DIR)
-	$(SCAN_SIM) +seed=$(SCAN_SEED) $(SCAN_LENGTHS) > $(SCAN_DIR)/scan_shift.log 2>&1 || { grep -v warning $(SCAN_DIR)/scan_shift.log | tail -n 20; exit 1; }
+	$(SCAN_SIM) +seed=$(SCAN_SEED) $(SCAN_LENGTHS) $(SCAN_OPTIONS) > $(SCAN_DIR)/scan_shift.log 2>&1 || { grep -v warning $(SCAN_DIR)/scan_shift.log | tail -n 20; exit 1; }
 	@grep SCAN $(SCAN_DIR)/scan_shift.log
 
 early: place

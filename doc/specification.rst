@@ -1326,3 +1326,181 @@ four nets that cross more than a cluster's reach: the set term to the
 flag (1.3 mm), the low part's result, one group's "not all ones" and
 tx_word_full's output.
 
+
+Two-lane derivative
+-------------------
+
+``longyan_ec_lanes2`` is the same block at LANES = 2: 16 taps per subband
+instead of 32, which covers 94 us of coupling instead of 187 us, for sites
+whose coupling paths are short. Ports, clocks, modes, port budgets,
+corners and targets are the four-lane design's, and so are the schedule
+and the register map except for ID. It is built from the same RTL and
+scripts, after the kit update and metal revision 1, and the four-lane
+design stays the main product, whose databases the derivative leaves as
+they are (``make base-compare``).
+
+Sources and kit
+~~~~~~~~~~~~~~~
+
+``make lanes2-TARGET`` runs TARGET with the derivative's settings
+(``flow/lanes2.mk``) in ``build/lanes2``. Its sources are a copy of the
+four-lane RTL, testbench and model with metal revision 1's three patches
+and then the patches of ``lanes2/`` applied, so STATUS.CLIPPED is in its
+RTL from the start, with the compare taken before the tx port registers
+as in release 1.4.1. ``lanes2/rtl.patch`` sets the default of LANES to 2
+and ID to 0x4C590200 (bits 15:8 give the product, bits 7:0 the revision).
+``lanes2/design.json`` describes the copy, and
+``signoff/longyan_ec_lanes2.toml`` signs it off.
+
+The derivative starts after the kit update, so it is built on the updated
+kit from synthesis on and needs no ECO. Synthesis reads the kit update's
+slow Liberty, from which the banned cells are missing, and also bars them
+by name. The layout runs on a copy of the platform whose layer RC and
+typical Liberty are the kit update's, so every stage's estimates take the
+raised wire capacitance, and the route repair and our own timing scripts
+extract with the updated rules. Hold is repaired without dlygate4sd1_1
+and dlymetal6s2s_1. ``make lanes2-banned-cells`` fails on any banned cell
+in the synthesized netlist, the final netlist or the final DEF.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Four lanes
+     - Two lanes
+   * - Taps per subband
+     - 32
+     - 16
+   * - SRAMs
+     - 14 (11 of 512x32, 3 of 256x32)
+     - 10: hist0, taps0, hist1, taps1, dl_rx, dl_ref and ovl (512x32),
+       coef, fft_a and fft_s (256x32)
+   * - SRAM area
+     - 3.67 mm2
+     - 2.564 mm2, with 0.104 mm2 of 5 um keep-out rings
+   * - First synthesis on the updated kit
+     - 
+     - 57,469 cells, 10,292 of them registers (the requirements' "about
+       60,000")
+   * - Cell area after the scan swap
+     - 0.903 mm2
+     - 0.651 mm2 (``make lanes2-util``)
+   * - Scan chains
+     - 10 of 1310 or 1311 flops
+     - 10 of 1029 or 1030 flops
+
+Outline
+~~~~~~~
+
+At the specification's 56% the free area is 0.651 / 0.56 = 1.162 mm2.
+With the SRAMs and their keep-out rings the core is 3.830 mm2, and a 3:2
+die with 5.5 um margins is 2407.56 x 1608.64 um (3.873 mm2, 56.1% by
+``make lanes2-util``), within the die-area goal of 3.89 mm2.
+
+A core 1598 um tall holds two turned 512x32 macros (683 um each) in a
+column with 232 um between them, so any arrangement of turned columns
+leaves a band about a third as tall as the four-lane design's 550 um.
+The five columns below take 2063.7 um of width, which leaves 333 um for
+four gaps and the east strip at 3.87 mm2. Every arrangement that we
+judged at that size overflowed global routing by 35,000 tracks or more,
+with setup at about -2.9 ns at ss after the clock tree (run 31), because
+the logic filled the thin band to 87% and the 40 um keep-outs left the
+gaps empty.
+
+The gaps carry the SRAM ports to the band. In the four-lane design a gap
+of 62 to 66 um carried three or four ports into a band of about 550 um
+(runs 21 and 24). The derivative's band is about half as tall, so the
+routes that a gap brings to it enter over half the length. We therefore
+give a gap that carries four ports about twice the four-lane width, and
+the middle gap, with two ports and the register port's read channel,
+about the same. That is 110, 120, 110 and 115 um, with 39 um east of the
+last column for the second ports of ovl and fft_s, a core of 2558 um and
+a 3:2 die of 2569.10 x 1713.60 um (4.402 mm2). There the layout routes
+(run 31), and the starting utilization is 38.6%. At 4.297 mm2 (41%) a
+trial routed too, but left one pin over the slew limit after six rounds
+of route repair, and with other gaps it overflowed global routing by
+3,010 tracks. The die area and the utilization stay open, listed in
+``signoff/pending``.
+
+Floorplan
+~~~~~~~~~
+
+The stream runs west to east as in the four-lane design. The analysis
+macros stand at the west with the stream pins, each lane between its
+history and its taps, and the synthesis macros at the east with the
+output pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - North
+     - South
+     - Ports facing west
+     - Ports facing east
+   * - 0
+     - dl_rx
+     - dl_ref
+     - (die edge, unused sides)
+     - dl_rx, dl_ref
+   * - 1
+     - coef
+     - fft_a
+     - coef port 1, fft_a port 0
+     - coef port 0, fft_a port 1
+   * - 2 (lane 0)
+     - hist0
+     - taps0
+     - hist0, taps0 port 0
+     - taps0 port 1
+   * - 3 (lane 1)
+     - hist1
+     - taps1
+     - taps1 port 1
+     - hist1, taps1 port 0
+   * - 4
+     - ovl
+     - fft_s
+     - ovl port 0, fft_s port 0
+     - ovl port 1, fft_s port 1 (east strip)
+
+- The streams and clk enter the west edge through the channel between
+  dl_rx and dl_ref, the output leaves the east edge through the channel
+  between ovl and fft_s.
+- The register port comes down the north edge, its write and response
+  channels over the gap between coef and hist0 and its read channels
+  over the middle gap. u_regs is guided to the top of the band under
+  them. Reset and scan control come up the south gap nearest the first
+  of those gaps, and each scan port the gap nearest the end of its chain.
+- Keep-outs are those of the four-lane design with a 20 um soft keep-out
+  along the faces towards gaps and edges in place of 40 um. With 40 um
+  the keep-outs covered whole gaps and left the logic to the band (run
+  31).
+- The arrangement, the gaps and the pin regions are data in
+  ``flow/floorplan_targets_lanes2.tcl``. The floorplan, pin, grid, spare
+  and stitching scripts and our own utilization and floorplan checks read
+  each design's targets through ``FLOORPLAN_TARGETS``, so both designs
+  take the same path through them.
+
+Grid, clock tree, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid is the four-lane design's (met4 straps every 108.56 um
+over the band and in every gap and strip, met5 straps every 13.6 um across
+the die as the block's supply pins, a met5 strap over a bar of each net of
+each turned macro), with each SRAM taken at 4 mW for IR analysis. The
+clock tree follows the same plan: port clocks at the SRAMs, the unit and
+word gates as sinks of one tree, the kit's clock inverters and buffers of
+sizes 4 to 16, and aclk's port buffers. Ten scan chains are stitched by
+location as in the four-lane design, with the aclk flops between lockup
+latches in one of them.
+
+Spare clusters follow the spare-cell plan. The derivative's target is
+every logic cell within 190 um of a full cluster. Placed logic stood up
+to 25 um farther from a cluster than the lattice's reach (run 31), so the
+reach is 155 um. A cluster serves a fixed area whatever the logic density,
+so on the derivative's smaller and sparser core the spares come to about
+2% of the cells instead of the four-lane design's 1.25%.

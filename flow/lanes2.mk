@@ -66,7 +66,9 @@ bench: sources
 
 # OWN CHECKS
 # Our own rows of the derivative in signoff/pending start with "lanes2-".
+# Its ten chains hold 10,292 flops, 1029 or 1030 each.
 OWN_CHECKS_PREFIX = lanes2-
+SCAN_OPTIONS = +min_length=1020 +max_length=1040
 
 # BANNED CELLS
 # No banned cell in the synthesized netlist, the routed netlist or the final

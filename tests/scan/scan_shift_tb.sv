@@ -5,7 +5,7 @@ module scan_shift_tb;
 
   localparam int CHAINS = 10;
   localparam real PERIOD_NS = 40.0;
-  localparam int MIN_LENGTH = 1300;
+  localparam int MIN_LENGTH = 1300;                      // four lanes; +min_length and +max_length for others
   localparam int MAX_LENGTH = 1320;
   localparam int MARGIN = 80;
   localparam int FLUSH_CYCLES = MAX_LENGTH + MARGIN;   // also the marker search window
@@ -78,6 +78,8 @@ module scan_shift_tb;
 
   initial begin
     int seed;
+    int min_length;
+    int max_length;
     int marker;
     int pattern_length;
     int longest;
@@ -85,6 +87,11 @@ module scan_shift_tb;
 
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    min_length = MIN_LENGTH;
+    max_length = MAX_LENGTH;
+    void'($value$plusargs("min_length=%d", min_length));
+    void'($value$plusargs("max_length=%d", max_length));
+    if (max_length > MAX_LENGTH) $fatal(1, "SCAN FAIL: chains of up to %0d flops need a longer flush", max_length);
     process::self().srandom(seed);
     foreach (layout_length[chain]) begin
       layout_length[chain] = 0;
@@ -117,8 +124,8 @@ module scan_shift_tb;
                        chain, FLUSH_CYCLES, unknown, cycle - FLUSH_CYCLES));
         continue;
       end
-      if (length[chain] < MIN_LENGTH || length[chain] > MAX_LENGTH) begin
-        fail($sformatf("chain %0d: %0d flops, outside %0d to %0d", chain, length[chain], MIN_LENGTH, MAX_LENGTH));
+      if (length[chain] < min_length || length[chain] > max_length) begin
+        fail($sformatf("chain %0d: %0d flops, outside %0d to %0d", chain, length[chain], min_length, max_length));
       end
       if (layout_length[chain] > 0 && layout_length[chain] != length[chain]) begin
         fail($sformatf("chain %0d: %0d flops, layout stitched %0d", chain, length[chain], layout_length[chain]));
