@@ -90,7 +90,7 @@ $(LAYOUT_DIR)/floorplan.inputs: $(SYNTH_DIR)/$(DESIGN).v
 
 # TESTBENCH AND SIGN-OFF
 
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= $(BUILD)/signoff-runs
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 

@@ -192,7 +192,8 @@ port has no AxPROT signals.
      - clk
      - 0
      - bit 0 ENABLED, bit 1 CLEARING, bit 2 RUNNING (grid set), bit 3
-       CLIPPED (metal revision 1 and later, else 0)
+       CLIPPED (metal revision 1 and later, and the two-lane derivative,
+       else 0)
    * - 0x010
      - RX_MISSING
      - RO
@@ -221,8 +222,10 @@ port has no AxPROT signals.
      - ID
      - RO
      - aclk
-     - 0x4C590100 (base), 0x4C590101 (metal revision 1)
-     - block identifier and version, bits 7:0 the metal revision
+     - 0x4C590100 (base), 0x4C590101 (metal revision 1), 0x4C590200
+       (two-lane derivative)
+     - block identifier and version, bits 15:8 the product (0x01 four
+       lanes, 0x02 two lanes), bits 7:0 the metal revision
    * - 0x024
      - SCRATCH
      - RW

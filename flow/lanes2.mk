@@ -118,11 +118,11 @@ signoff: finish
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The derivative's model and vectors, testbench, coverage and mutants,
+# The derivative's vectors against its model, testbench, coverage and mutants,
 # synthesis and its equivalence, the layout through detailed routing with
 # its checks and the routed netlist's equivalence, the early sign-off, the
 # scan shift, the four-state reset check, our own floorplan and scan
 # checks, and the banned-cell check.
-ci: tools-present bench synth equivalence early own-checks layout-checks equivalence-final scan-shift xprop sram-slew banned-cells-check
+ci: tools-present vectors-check bench synth equivalence early own-checks layout-checks equivalence-final scan-shift xprop sram-slew banned-cells-check
 
 .PHONY: signoff ci

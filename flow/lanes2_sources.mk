@@ -29,6 +29,9 @@ $(RTL): $(BUILD)/src.applied ;
 
 sources: $(BUILD)/src.applied
 
+# The four-state check reads the patched copy as well.
+xprop: sources
+
 .PHONY: sources
 
 # DERIVATIVE VECTORS

@@ -113,8 +113,8 @@ def analysis(real, imag, coef, frames):
 # NLMS
 
 class Nlms:
-    def __init__(self):
-        shape = (BANDS, NLMS_TAPS)
+    def __init__(self, taps=NLMS_TAPS):
+        shape = (BANDS, taps)
         self.hist_re = np.zeros(shape, np.int64)       # x[n-1-t]
         self.hist_im = np.zeros(shape, np.int64)
         self.w_re = np.zeros(shape, np.int64)
@@ -189,7 +189,7 @@ class Synthesis:
 
 # rx and ref hold one packed word per slot (zero for a missing sample).
 # Returns out[0..outputs-1] as packed words, and per-frame values on request.
-def run(rx, ref, mu, delta, coef, outputs, trace=False):
+def run(rx, ref, mu, delta, coef, outputs, trace=False, taps=NLMS_TAPS):
     frames = -(-outputs // HOP)
     need = HOP * frames
     rx = np.concatenate([np.asarray(rx, np.int64), np.zeros(max(0, need - len(rx)), np.int64)])
@@ -197,7 +197,7 @@ def run(rx, ref, mu, delta, coef, outputs, trace=False):
     rx_bank = analysis(*unpack(rx), coef, frames)
     ref_bank = analysis(*unpack(ref), coef, frames)
 
-    nlms = Nlms()
+    nlms = Nlms(taps)
     synthesis = Synthesis(coef, outputs)
     record = []
     for n in range(frames):

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import os
 import sys
 import time
@@ -11,7 +12,12 @@ import ec_model
 import gen_cases
 import prototype
 
-CASES = gen_cases.CASES
+# case folder, taps per subband and the least cancellation of the converge case
+PRODUCTS = {
+    4: (gen_cases.CASES, 32, 18.0),
+    2: (os.path.join(gen_cases.CASES, "lanes2"), 16, 14.5),
+}
+CASES, TAPS, CONVERGED_DB = PRODUCTS[4]
 
 
 def read_words(name):
@@ -73,7 +79,7 @@ def check_prototype():
 
 def check_impulse():
     rx, ref, expected, cfg = load_case("impulse")
-    out = ec_model.run(rx, ref, cfg[0], cfg[1], prototype.prototype(), cfg[3])
+    out = ec_model.run(rx, ref, cfg[0], cfg[1], prototype.prototype(), cfg[3], taps=TAPS)
     real, imag = ec_model.unpack(out)
     magnitude = np.hypot(real, imag)
     peak = int(np.argmax(magnitude))
@@ -104,7 +110,7 @@ def check_vectors():
     for name in ("workload", "converge", "impulse", "slips", "saturate"):
         rx, ref, expected, cfg = load_case(name)
         rx, ref = model_inputs(name, rx, ref)
-        out = ec_model.run(rx, ref, cfg[0], cfg[1], coef, cfg[3])
+        out = ec_model.run(rx, ref, cfg[0], cfg[1], coef, cfg[3], taps=TAPS)
         if cfg[2] != len(rx) or cfg[3] != len(rx) - gen_cases.LATENCY_SLOTS:
             faults.append(f"{name} sizes")
         where = first_mismatch(out, expected)
@@ -117,9 +123,9 @@ def check_convergence():
     rx, ref, _, cfg = load_case("converge")
     coef = prototype.prototype()
     count = 48 * 20
-    adapted = gen_cases.cancellation(rx, ec_model.run(rx, ref, cfg[0], cfg[1], coef, cfg[3]), count)
-    frozen = gen_cases.cancellation(rx, ec_model.run(rx, ref, 0, cfg[1], coef, cfg[3]), count)
-    good = adapted >= 18.0 and round(adapted * 100) == cfg[4] and frozen < 1.0
+    adapted = gen_cases.cancellation(rx, ec_model.run(rx, ref, cfg[0], cfg[1], coef, cfg[3], taps=TAPS), count)
+    frozen = gen_cases.cancellation(rx, ec_model.run(rx, ref, 0, cfg[1], coef, cfg[3], taps=TAPS), count)
+    good = adapted >= CONVERGED_DB and round(adapted * 100) == cfg[4] and frozen < 1.0
     return good, f"cancellation {adapted:.2f} dB (cfg {cfg[4] / 100:.2f}), {frozen:.2f} dB with MU = 0"
 
 
@@ -128,12 +134,17 @@ def check_corruption():
     rx, ref, expected, cfg = load_case("workload")
     rx = rx.copy()
     rx[1000] ^= 1 << 20
-    out = ec_model.run(rx, ref, cfg[0], cfg[1], prototype.prototype(), cfg[3])
+    out = ec_model.run(rx, ref, cfg[0], cfg[1], prototype.prototype(), cfg[3], taps=TAPS)
     where = first_mismatch(out, expected)
     return where is not None and where >= 1000, f"corrupted rx[1000] first shows at out[{where}]"
 
 
 def main():
+    global CASES, TAPS, CONVERGED_DB
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lanes", type=int, choices=sorted(PRODUCTS), default=4)
+    CASES, TAPS, CONVERGED_DB = PRODUCTS[parser.parse_args().lanes]
+
     failed = 0
     start = time.time()
     for check in (check_fft, check_prototype, check_impulse, check_reconstruction,
