@@ -389,3 +389,61 @@ the port budgets, with the port registers' skew at 0.073 ns. Its compare
 and flag stand in spare clusters round the tx port registers and beside
 the register block; tx_valid's register gains one gate 33 um away, and
 no other port register gains a load.
+
+Two-lane derivative
+-------------------
+
+``longyan_ec_lanes2`` is a block of its own for sites whose coupling paths
+are short. Its ports, protocols, clocks, resets, modes, port budgets,
+drivers and loads are those above, and its top module is also named
+longyan_ec, so the chip instantiates one product or the other. What
+differs at the boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Four lanes
+     - Two lanes
+   * - Taps per subband, coupling span
+     - 32, 187 us
+     - 16, 94 us
+   * - ID register
+     - 0x4C590100, 0x4C590101 after metal revision 1
+     - 0x4C590200 (STATUS.CLIPPED present)
+   * - Die
+     - 2949.52 x 1963.84 um (5.792 mm2)
+     - 2569.10 x 1713.60 um (4.402 mm2), core 5.52 5.44 2563.58 1708.16 um
+   * - Kit
+     - frozen on the kit as released, then the kit update by ECO
+     - the updated kit from synthesis on
+   * - West pins (met3)
+     - 700.74 to 1282.14 um
+     - 678.98 to 1033.94 um: ref_data and ref_valid from 678.98 to
+       959.14, clk at 944.18, rx_valid at 999.94, rx_data from 1001.98 to
+       1033.94
+   * - North pins (met2)
+     - 954.73 to 1498.91 um
+     - aclk and the write and response channels from 929.89 to 1049.49
+       um, the read channels from 1466.25 to 1575.73 um
+   * - East pins (met3)
+     - 1260.38 to 1282.14 um
+     - tx_valid at 976.82, tx_data from 991.78 to 1012.86 um
+   * - South pins (met2)
+     - 465.75 to 2400.05 um
+     - rst_n, aresetn, scan_en and scan_mode from 1012.23 to 1049.49 um,
+       scan_in and scan_out from 422.51 to 2531.15 um
+
+``make lanes2-views`` writes its views, named longyan_ec_lanes2, into
+``build/lanes2/handoff/longyan_ec_lanes2``: GDS, LEF, netlist, SPEF and
+Liberty at the three corners extracted and timed with the kit update's
+rules and Liberty, the SDC of each mode, and the pin and strap tables,
+which give every pin's position. Its supply pins are met5 straps every
+13.6 um across the die, as above. Every placed logic cell stands within
+190 um of a full spare cluster (114 clusters, 1,482 cells).
+
+The derivative's whole sign-off (run 32) gives setup at ss +0.451 ns,
+hold at ff +0.021 ns, the port budgets with the port registers' skew at
+0.193 ns at ss, clk's mean insertion delay 3.11 ns at ss and 1.17 ns at
+ff, power 161 mW on the workload and an IR drop of 0.095%. Its outline
+goal is open, as the specification explains under Two-lane derivative.

@@ -64,9 +64,16 @@ Each run that decided something has a short record here.
 - ``30-release-1-4-1.rst``: release 1.4.1, ``make signoff`` and
   ``signoff run --release`` from a clean checkout with the three
   configurations, the base layers against release 1.4's, and CI
+- ``31-derivative-floorplan.rst``: the two-lane derivative's
+  arrangements judged at global route at the 56% outline and above, the
+  adopted one at 4.402 mm2 (``31-congestion-3p87.png``,
+  ``31-congestion-4p40.png``, ``routed-lanes2.png``)
+- ``32-derivative-signoff.rst``: the derivative's whole sign-off, our own
+  checks on it, and the four-lane databases held to release 1.4.1's
 - ``signoff.csv``: the figures of run 26's build (``longyan_ec`` and
-  ``longyan_ec_eco``) and of run 29's edit 7 (``longyan_ec_metal``),
-  written by the sign-off command (``--record``)
+  ``longyan_ec_eco``), of run 29's edit 7 (``longyan_ec_metal``) and of
+  run 32 (``longyan_ec_lanes2``), written by the sign-off command
+  (``--record``)
 
 RTL freeze
 ----------

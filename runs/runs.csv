@@ -66,3 +66,15 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 30,2026-12-25,signoff (clean clone),0.502,0,0.107,,0,1027198,0855859
 30,2026-12-25,eco signoff (clean clone),0.363,0,0.138,,0,1028488,0855859
 30,2026-12-25,metal revision signoff (clean clone),0.362,0,0.137,,0,1028488,0855859
+31,2026-12-25,derivative grt T at 3.873 mm2 (trial),-2.94,,,35825,,650958,b22f118
+31,2026-12-25,derivative grt T2 at 3.873 mm2 (trial),-2.96,,,35578,,650958,b22f118
+31,2026-12-25,derivative grt S at 3.873 mm2 (trial),-2.58,,,43736,,650958,b22f118
+31,2026-12-25,derivative grt T 15 um keep-outs at 3.873 mm2 (trial),-3.94,,,22128,,650958,b22f118
+31,2026-12-25,derivative grt T at 4.101 mm2 (trial),,,,11532,,650958,b22f118
+31,2026-12-25,derivative grt T at 4.297 mm2 (trial),,,,3508,,650958,b22f118
+31,2026-12-25,derivative grt T2 at 4.297 mm2 (trial),,,,2743,,650958,b22f118
+31,2026-12-25,derivative route T2 at 4.297 mm2 (trial; 1 slew pin left),0.274,0,0.419,2846,0,650958,b22f118
+31,2026-12-25,derivative grt T2 at 4.402 mm2 gaps 125/125/80/125 (trial),-1.05,,,1932,,650958,b22f118
+31,2026-12-25,derivative route T2 at 4.402 mm2 gaps 110/120/110/115 (trial),0.106,0,0.470,1170,0,650958,b22f118
+31,2026-12-25,derivative grt T2 at 4.502 mm2 (trial),-0.88,,,1772,,650958,b22f118
+31,2026-12-25,derivative route (adopted),0.261,0,0.512,890,0,650958,75fd814
