@@ -62,7 +62,8 @@ $(LAYOUT_PLATFORM_MADE): $(KIT_UPDATE_DIR)/set_rc.tcl $(KIT_UPDATE_DIR)/lib/$(LA
 LAYOUT_TARGETS = $(CURDIR)/flow/floorplan_targets_lanes2.tcl
 
 # FUNCTION
-bench: sources
+# The configuration names the kit update's views, which are made first.
+bench: sources kit-update
 
 # OWN CHECKS
 # Our own rows of the derivative in signoff/pending start with "lanes2-".

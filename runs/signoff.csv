@@ -34,6 +34,23 @@ longyan_ec_eco,setup_slack_ns,0.362702
 longyan_ec_eco,synth_cells,82872
 longyan_ec_eco,timed_endpoints,62774
 longyan_ec_eco,wire_length_um,4.87565e+06
+longyan_ec_lanes2,bench_cancellation_db,15
+longyan_ec_lanes2,bench_cycles,42686
+longyan_ec_lanes2,bench_latency_cycles,8112
+longyan_ec_lanes2,bench_output_interval_cycles,13
+longyan_ec_lanes2,cell_area_um2,770278
+longyan_ec_lanes2,core_area_um2,4.35566e+06
+longyan_ec_lanes2,die_area_um2,4.40241e+06
+longyan_ec_lanes2,excepted_endpoints,1280
+longyan_ec_lanes2,exceptions,5
+longyan_ec_lanes2,hold_slack_ns,0.020888
+longyan_ec_lanes2,max_delays_ns,28.167
+longyan_ec_lanes2,period_ns,9.389
+longyan_ec_lanes2,power_mw,160.969
+longyan_ec_lanes2,setup_slack_ns,0.451212
+longyan_ec_lanes2,synth_cells,57459
+longyan_ec_lanes2,timed_endpoints,49224
+longyan_ec_lanes2,wire_length_um,3.67687e+06
 longyan_ec_metal,bench_cancellation_db,18.72
 longyan_ec_metal,bench_cycles,42686
 longyan_ec_metal,bench_latency_cycles,8112
