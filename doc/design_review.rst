@@ -698,3 +698,125 @@ and the flag set in the same cycle as release 1.4's.
        (``flow/metal_scan.tcl``), and the flop stands in a cluster away
        from the tx port registers.
      - run 29 (edits 7 to 9), sign-off port budgets (run 30)
+
+Two-lane derivative
+-------------------
+
+The plan's derivative section was reviewed against the requirements
+before design work. Its four rows, and what answers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - DR-D1
+     - The die-area goal rested on an estimate of 0.64 mm2 of starting
+       cells, where the first synthesis at LANES = 2 and the scan swap
+       give about 0.647 mm2, which at 56% needs a 3.87 mm2 die.
+     - serious
+     - The goal is 3.89 mm2, derived in the locked limits, and our own
+       script measures the 56%.
+     - first synthesis on the updated kit, 57,469 cells and 0.651 mm2
+       after the scan swap, 56.1% at 3.873 mm2 (``make lanes2-util``,
+       run 31)
+   * - DR-D2
+     - The size check allows 1.5 times the 120,000-cell figure, so up to
+       180,000 cells.
+     - minor
+     - None: the figure is a ceiling of twice the estimate, and the
+       planned size is held by the count at first synthesis.
+     - first synthesis, 57,469 cells against about 60,000 (run 31),
+       sign-off size check 56,910 of 120,000 (run 32)
+   * - DR-D3
+     - The 3% IR-drop limit leaves the chip no share.
+     - minor
+     - None: the block is one level, so its limit is 3%; the
+       specification's 1% share stays a design aim.
+     - sign-off IR drop 0.095% (run 32)
+   * - DR-D4
+     - The starting-utilization script stops on 10 SRAMs, and its
+       minimum width, like the floorplan check, comes from the four-lane
+       design's six columns and gaps.
+     - serious
+     - Both take the macro count, columns, gaps and pin regions from each
+       design's floorplan targets; the four-lane databases are held to
+       release 1.4.1's.
+     - ``make lanes2-own-checks`` in CI, ``make check-floorplan-fault``,
+       ``make base-compare`` (run 32)
+
+The derivative's floorplan was then reviewed before its release, against
+the requirements, the specification's Two-lane derivative section and the
+candidate arrangements of run 31, on the adopted build. The cases worked
+without a fault were the packing at 4.402 mm2 (39.40 um east of the last
+column, every top edge on the 6.9 um lines, met5 straps over the bars at
+least 10.12 um apart, every row piece with taps), the read data to the
+capture flops (at most 15.1 um, about 4 fF against 27.6 fF), the
+normalized error and partial sums between the lanes and u_norm (at most
+1,053 um between registers), the stream from the west pins to the east
+pins (the tx port registers 34 to 154 um from their pins), the chains
+with a used spare flop (1,031 flops, inside the scan test's range), IR
+drop with ten macros at 4 mW (2.7 mV per rail if fed through the gaps
+alone), the pin regions and the east strip, and the four-lane databases,
+which no changed file after 38562d7 feeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - DR-D5
+     - The spare report's search for the nearest cluster stops one ring of
+       100 um buckets early, so it reads 189.6 um on the adopted layout
+       where the worst is 160.8 um, and 199.7 um, a failure, on the trial
+       at a reach of 175 um where the worst is 175.8 um. The reach was cut
+       from 175 to 155 um on that figure (86 clusters became 114).
+     - serious
+     - The search goes on while a nearer cluster can stand in the next
+       ring. The reach stays at 155 um, where the derivative was signed
+       off, with 29 um to spare; 175 um would give 1.55% of the cells with
+       14 um. The four-lane figure is 190.2 um, not 200.0 um.
+     - ``make lanes2-spares`` and ``make spares`` (run 32)
+   * - DR-D6
+     - 22 of the 114 spare flops stand more than 118 um from any chain
+       flop (up to 363.6 um), mostly in the strips beside the turned
+       macros; a metal change hangs a used flop on its neighbour's leaf,
+       and stubs of 118 and 213 um broke the clock slew limit in run 29.
+     - minor
+     - None for now: no metal change is planned on the derivative. Listed
+       in the README.
+     - review only
+   * - DR-D7
+     - The lane logic stands about one column west of its memories, so
+       lane 1's history read data runs up to 1,498 um from its capture
+       flops, at the plan's 1.5 mm limit, and the mouth of gap 3/4 is at
+       100.7% of its vertical tracks.
+     - minor
+     - None for this build: setup is +0.451 ns at ss. The specification
+       states the positions and the guide to judge first if margin is
+       needed.
+     - sign-off slack (run 32), routing budget (run 31)
+   * - DR-D8
+     - The flow prints hold at ss only after routing (+0.512 ns), while
+       sign-off finds +0.021 ns at ff on the clk to aclk crossing, less
+       than the 35 to 50 ps by which the flow was seen to read hold
+       better.
+     - minor
+     - Open: the route repair should report and repair hold at ff. Hold
+       repair without the two banned delay cells used buf_1,
+       dlygate4sd2_1, dlygate4sd3_1 and clkdlybuf4s cells.
+     - sign-off hold at ff (run 32)
+   * - DR-D9
+     - Run 32 gave the floorplan check's 38.2% as a figure on the placed
+       rows; it is over the core less the SRAMs and their keep-outs.
+     - minor
+     - The record quotes the script's line and its basis.
+     - run 32 record

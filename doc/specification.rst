@@ -1142,9 +1142,10 @@ target covers a cluster's own spread.
 
 The frozen layout holds 97 clusters of 13 cells, 1,261 cells and
 10,559 um2 in all (1.25% of the 101,031 placed cells). The farthest
-placed logic cell is 200.0 um from a full cluster (run 26), which leaves
-no margin: the reach of 190 um is measured to sample points 20 um apart
-on the rows' middle lines. The starting utilization is 47.3% without the
+placed logic cell is 190.2 um from a full cluster (run 32; the report
+read 200.0 um in run 26, before its search for the nearest cluster was
+corrected), and the reach of 190 um is measured to sample points 20 um
+apart on the rows' middle lines. The starting utilization is 47.3% without the
 spares, the specification's figure, and 47.9% with them.
 
 ``make spares`` counts the spares by kind, finds the largest distance from
@@ -1359,8 +1360,10 @@ by name. The layout runs on a copy of the platform whose layer RC and
 typical Liberty are the kit update's, so every stage's estimates take the
 raised wire capacitance, and the route repair and our own timing scripts
 extract with the updated rules. Hold is repaired without dlygate4sd1_1
-and dlymetal6s2s_1. ``make lanes2-banned-cells`` fails on any banned cell
-in the synthesized netlist, the final netlist or the final DEF.
+and dlymetal6s2s_1. ``make lanes2-banned-cells-check`` fails on any
+banned cell in the synthesized netlist, the final netlist or the final
+DEF, and ``make lanes2-banned-cells-fault`` shows it failing on a copy of
+the netlist with one mux2_1.
 
 Sizes
 ~~~~~
@@ -1499,8 +1502,22 @@ location as in the four-lane design, with the aclk flops between lockup
 latches in one of them.
 
 Spare clusters follow the spare-cell plan. The derivative's target is
-every logic cell within 190 um of a full cluster. Placed logic stood up
-to 25 um farther from a cluster than the lattice's reach (run 31), so the
-reach is 155 um. A cluster serves a fixed area whatever the logic density,
-so on the derivative's smaller and sparser core the spares come to about
-2% of the cells instead of the four-lane design's 1.25%.
+every logic cell within 190 um of a full cluster. At a reach of 155 um
+the layout holds 114 clusters (1,482 cells, 1.95% of the placed cells)
+and the farthest logic cell is 160.8 um from a full one (run 32). A reach
+of 175 um gave 86 clusters (1.55%) and 175.8 um on a trial layout. We
+keep 155 um, which the derivative was signed off at, for its 29 um of
+margin. A cluster covers at most 2 x 190^2 um2, 0.072 mm2, so the core
+needs at least 60 clusters, 1.0% of the cells, before the gaps and
+strips add their own: the plan's "about 1%" is a lower bound here.
+
+The lane logic stands about one column west of its memories: lane 0
+round x = 756 um, under coef and fft_a, and lane 1 round x = 1,294 um,
+under lane 0's memories. Lane 1's history read data therefore runs up to
+1.5 mm from its capture flops (1,232 um for the median bit), at the
+plan's limit for a signal without a register of its own, and the mouth
+of gap 3/4 where that bus turns west is at 100.7% of its vertical tracks
+at global route (design review DR-D7). Sign-off's setup is +0.451 ns at
+ss, so no guide was added. Should a change need margin there, a guide
+for lane 1 between gaps 2/3 and 3/4, with u_norm east of it, would be
+judged at global route first.

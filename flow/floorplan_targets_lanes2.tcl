@@ -64,8 +64,8 @@ set ::scan_chain_spread 1                 ;# longest chain minus shortest, in fl
 
 # SPARES
 # Kind, master and count in each cluster. Every master is one that the kit
-# update keeps. Placed logic stood up to 25 um farther from a full cluster
-# than the reach (run 31), so the reach leaves 35 um of the 190 um target.
+# update keeps. The farthest logic cell stands 6 um beyond the reach, and
+# 155 um leaves 29 um of the 190 um target (run 32).
 set ::spare_kinds {
   nand2 sky130_fd_sc_hd__nand2_2  2
   nor2  sky130_fd_sc_hd__nor2_2   2

@@ -193,13 +193,13 @@ repair, on flow extraction with the updated rules
 Spares
 ------
 
-At a reach of 175 um the farthest placed logic cell stood 199.7 um from
-a full cluster, against the derivative's target of 190 um, so the reach
-went to 155 um. The adopted layout then holds 114 clusters, 1,482 cells
-(1.95% of the placed cells), and the farthest logic cell, an SRAM address
-driver in the strip under taps1, is 189.6 um from a full cluster
-(``make lanes2-spares``). That leaves no real margin, and the spares come
-to about twice the plan's 1%.
+At a reach of 175 um the spare report put the farthest placed logic cell
+199.7 um from a full cluster, against the derivative's target of 190 um,
+so the reach went to 155 um: 114 clusters, 1,482 cells (1.95% of the
+placed cells). The report's search for the nearest cluster stopped one
+ring of buckets early, which the design review found (DR-D5). Corrected,
+it reads 175.8 um on the trial at 175 um and 160.8 um on the adopted
+layout (run 32).
 
 Not done
 --------

@@ -189,7 +189,9 @@ def nearest(points, targets, bucket=100.0):
     """Largest Manhattan distance from a point to its nearest target, with
     the point and target indices. Targets are kept in square buckets, and
     rings of buckets are searched outwards until no closer target can be
-    in the next ring."""
+    in the next ring. A target in ring r of buckets can stand as close as
+    (r - 1) buckets, so the search goes on while the best so far is
+    farther than that."""
     grid = defaultdict(list)
     for index, (x, y) in enumerate(targets):
         grid[(int(x // bucket), int(y // bucket))].append(index)
@@ -197,7 +199,7 @@ def nearest(points, targets, bucket=100.0):
     for point_index, (x, y) in enumerate(points):
         column, row = int(x // bucket), int(y // bucket)
         best, best_index, ring = float("inf"), None, 0
-        while best > ring * bucket:
+        while ring == 0 or best > (ring - 1) * bucket:
             if ring == 0:
                 keys = [(column, row)]
             else:
