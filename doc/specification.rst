@@ -1365,6 +1365,16 @@ banned cell in the synthesized netlist, the final netlist or the final
 DEF, and ``make lanes2-banned-cells-fault`` shows it failing on a copy of
 the netlist with one mux2_1.
 
+The schedule does not change with the lane count. The output slot is a
+fixed schedule constant, so the latency from a received sample to its
+output stays 8,112 cycles (the impulse test), and the interval 13 cycles.
+The partial sums reach u_norm at LS + 9k + 15 and each error leaves it
+at LS + 9k + 20, so the last subband of frame n reaches synthesis at
+cycle 624n + 1771, 101 cycles inside the two frames allowed (624n +
+1872). With 16 taps the filter covers 768 samples, 94 us, and the
+converge case, whose coupling has a path at 1,290 samples (157 us),
+cancels 15.00 dB instead of 18.72 dB over its last 960 outputs.
+
 Sizes
 ~~~~~
 
