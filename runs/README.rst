@@ -70,6 +70,9 @@ Each run that decided something has a short record here.
   ``31-congestion-4p40.png``, ``routed-lanes2.png``)
 - ``32-derivative-signoff.rst``: the derivative's whole sign-off, our own
   checks on it, and the four-lane databases held to release 1.4.1's
+- ``33-release-1-5.rst``: release 1.5, ``make signoff`` and ``signoff run
+  --release`` from a clean checkout with the four configurations, the
+  base layers against release 1.4.1's, and CI
 - ``signoff.csv``: the figures of run 26's build (``longyan_ec`` and
   ``longyan_ec_eco``), of run 29's edit 7 (``longyan_ec_metal``) and of
   run 32 (``longyan_ec_lanes2``), written by the sign-off command

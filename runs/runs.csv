@@ -78,3 +78,8 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 31,2026-12-25,derivative route T2 at 4.402 mm2 gaps 110/120/110/115 (trial),0.106,0,0.470,1170,0,650958,b22f118
 31,2026-12-25,derivative grt T2 at 4.502 mm2 (trial),-0.88,,,1772,,650958,b22f118
 31,2026-12-25,derivative route (adopted),0.261,0,0.512,890,0,650958,75fd814
+32,2026-12-25,derivative signoff (build of 75fd814),0.451,0,0.021,,0,770278,75fd814
+33,2026-12-26,signoff (clean clone),0.502,0,0.107,,0,1027198,d70b631
+33,2026-12-26,eco signoff (clean clone),0.363,0,0.138,,0,1028488,d70b631
+33,2026-12-26,metal revision signoff (clean clone),0.362,0,0.137,,0,1028488,d70b631
+33,2026-12-26,derivative signoff (clean clone),0.451,0,0.021,,0,770278,d70b631
