@@ -69,11 +69,12 @@ Release runs
 
     SIGNOFF FAIL longyan_ec (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF FAIL longyan_ec_eco (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL longyan_ec_metal (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
     SIGNOFF FAIL longyan_ec_lanes2 (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
 
 Each failed on the die-area goal alone, which the release bars do not
-allow to stay open. The runs took 24 min 45 s, 26 min 0 s, 21 min 37 s. The metal revision's release run
-came last and had not finished when this record was written.
+allow to stay open. The runs took 24 min 45 s, 26 min 0 s, 26 min 48 s and
+21 min 37 s.
 
 CI
 --
