@@ -135,7 +135,8 @@ one-cycle valid. The block keeps a fixed grid of 13-cycle sample slots.
   moved while the canceller stays enabled.
 - In every slot the first valid of each stream, at any phase (0 to 12), is
   taken as that stream's sample for the slot. ref_valid uses the grid set
-  by rx_valid.
+  by rx_valid. Before the grid is set, ref_valid is ignored and not
+  counted.
 - A further valid of the same stream in the same slot is dropped and
   counted in RX_EXTRA or REF_EXTRA.
 - A slot without a valid of a stream takes a zero sample for it, counted
@@ -155,8 +156,9 @@ Register map
 
 Addresses are byte addresses. Bits 1:0 of an address are ignored. Reserved
 bits read as 0 and are ignored on write. A write that strobes none of a
-writable register's bytes is answered OKAY and changes nothing; a write to a
-read-only or unmapped address is answered SLVERR whatever its strobes. The
+writable register's bytes is answered OKAY and changes nothing, unless the
+table below refuses it. A write to a read-only or unmapped address is
+answered SLVERR whatever its strobes. The
 port has no AxPROT signals.
 
 .. list-table::
@@ -190,8 +192,9 @@ port has no AxPROT signals.
      - STATUS
      - RO
      - clk
-     - 0
-     - bit 0 ENABLED, bit 1 CLEARING, bit 2 RUNNING (grid set), bit 3
+     - 0x2 (CLEARING: the pass that follows rst_n)
+     - bit 0 ENABLED, bit 1 CLEARING, bit 2 RUNNING (grid set; 0 from a
+       disable or rst_n), bit 3
        CLIPPED (metal revision 1 and later, and the two-lane derivative,
        else 0)
    * - 0x010
@@ -240,8 +243,10 @@ port has no AxPROT signals.
      - prototype word a at 0x400 + 4a: c[2a] in bits 15:0, c[2a+1] in bits 31:16
 
 The four counts saturate at 0xFFFF and return to zero when a clearing pass
-starts. MU and DELTA are taken by the engines at the start of every frame's
-lane pass, so a write takes effect for whole frames. Byte strobes select the
+starts. A count moves within a slot (13 cycles) of its event. MU and DELTA
+are taken once a frame: the lane pass of frame n uses the values that they
+hold in cycle 624(n+1) + 552 after phase 0 of slot 0, eight cycles before
+the pass starts, so a write takes effect for whole frames. Byte strobes select the
 bytes that a write changes, for registers and coefficients alike. The
 coefficients must be loaded before the canceller is enabled; they are kept
 through a clearing pass, through aresetn and through rst_n, whose
@@ -250,8 +255,8 @@ synchronized assertion never cuts a macro access short.
 CLIPPED (metal revision 1) is set by an output sample whose I or Q half
 (tx_data[31:16] or tx_data[15:0]) is -32768 (0x8000) or 32767 (0x7FFF). It
 reads 1 from the clk cycle after the cycle in which tx_valid carries that
-sample, so a STATUS read whose address is taken after that cycle returns
-it. It holds through a disable and is cleared, like the counts, when a
+sample, so a STATUS read whose address is taken in that cycle or later
+returns it. It holds through a disable and is cleared, like the counts, when a
 clearing pass starts (a CTRL write with CLEAR = 1, or ENABLE rising) and by
 rst_n. Software can therefore read it after a run and before the next
 enable. If a clearing pass starts in the cycle in which a full-scale sample
@@ -266,9 +271,10 @@ Enable, disable and clear
 - Writing ENABLE = 1 while it is 0 starts a clearing pass of 512 clk cycles
   (STATUS.CLEARING = 1). The grid is set by the first rx_valid after it.
   Writing ENABLE = 1 while it is already 1 changes nothing.
-- Writing ENABLE = 0 stops every engine at once. tx_valid stays low from
-  then on, and the next enable starts afresh from a clearing pass, so no
-  output of the earlier run reappears.
+- Writing ENABLE = 0 stops every engine at once. tx_valid is high at most
+  once after ENABLE falls, for an output already due, and then stays low.
+  The next enable starts afresh from a clearing pass, so no output of the
+  earlier run reappears.
   A clearing pass that is already running carries on to its end; the next
   enable starts a new one anyway.
 - A CTRL write with CLEAR = 1 starts a clearing pass if ENABLE is 0 and the
@@ -285,11 +291,14 @@ high while the slave is idle and has not yet taken that channel's transfer,
 so the address and data can come in either order. Once it holds both it
 performs the write and raises bvalid, which stays high until bready. arready
 is high while no read is in progress; rvalid and rdata stay until rready.
-An access to an aclk register is answered within two aclk cycles of being
-taken, and an access to a clk register within eight.
+A read is taken at its AR handshake and a write at the later of its AW and W
+handshakes. The response to an access to an aclk register is valid at the
+second aclk edge after the one that took it at the latest, and to a clk
+register at the eighth.
 
 When a write and a read are both ready to be performed in the same cycle,
 the write goes first, so a read of the same address returns the new value.
+A read returns no write taken after it.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +318,7 @@ the write goes first, so a read of the same address returns the new value.
    * - read of COEF
      - SLVERR
      - none; read data 0 (the window is write-only)
-   * - COEF write while ENABLE = 1
+   * - COEF write while ENABLE = 1, whatever its strobes
      - SLVERR
      - none; never stalled
    * - CTRL write with CLEAR = 1 while enabled or setting ENABLE
@@ -322,8 +331,8 @@ the write goes first, so a read of the same address returns the new value.
      - OKAY
      - as written
 
-A coefficient write while a clearing pass runs is accepted, because the pass
-never touches the coefficients.
+A coefficient write while a clearing pass runs with ENABLE = 0 is accepted,
+because the pass never touches the coefficients.
 
 Resets
 ------
@@ -356,7 +365,9 @@ edges after the pin rises. Both clocks must run while a reset is asserted.
 The minimum lengths cover the synchronizer and one full edge of the other
 domain, which the register port needs to see the clk domain in reset and
 drop a request that it was waiting on. A request already taken by the clk
-domain when aresetn arrives completes there.
+domain when aresetn arrives completes there. Whether a write that aresetn
+cuts after its handshake is performed is free. It is performed whole or not
+at all.
 
 After aresetn ends, an access offered in the first cycle is held off by
 ready, which rises one aclk edge after the synchronizer releases (the third
@@ -366,9 +377,12 @@ or before the second clk edge that samples rst_n high is answered with
 SLVERR, and one taken later is served. A write to a clk register that is
 under way when rst_n falls is answered OKAY or SLVERR depending on whether
 the clk domain took it before entering reset; either way the register reads
-its reset value afterwards. These cycle rules assume aclk's edge inside the
-0 to 0.6 ns window; a simulation without delays must give both clocks
-coincident edges, as the timed hardware sees them.
+its reset value afterwards. A read under way when rst_n falls is answered
+OKAY with the value from before the reset, or SLVERR with data 0.
+
+These cycle rules assume aclk's edge inside the 0 to 0.6 ns window. A
+simulation without delays must give both clocks coincident edges, as the
+timed hardware sees them.
 
 Scan
 ----

@@ -143,9 +143,9 @@ Step for frame n+1::
 
 ``e`` goes to synthesis as the cancelled subband sample ``Y[s]``. ``MU``
 (16-bit, unsigned, mu = MU / 65536) and ``DELTA`` (32-bit, unsigned, in
-units of 2^-30 of power) are the register values, taken once at the start
-of each lane pass. This is complex NLMS with ``y = w^H x`` and the step
-``mu conj(e) x / (delta + P)``: the update of frame n uses the error and
+units of 2^-30 of power) are the register values, taken once for each
+lane pass, on lane_pre (LS - 8). This is complex NLMS with ``y = w^H x``
+and the step ``mu conj(e) x / (delta + P)``: the update of frame n uses the error and
 the history of frame n-1, so that each tap and each history word is read
 once per frame. ``P`` is computed afresh in every frame from the 32 filter
 samples and carries no state.
