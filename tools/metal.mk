@@ -30,6 +30,9 @@ $(METAL_SPARE_LIB): $(SLOW_LIB) scripts/metal_patch.py
 # ones, and writes for each the candidate functions: the new cone, and
 # where the register exists, new D as a function of its old D. Each is
 # mapped alone on the spare kinds, and the smaller one goes into the patch.
+# A revision that only takes resets off needs no mapping, and makes its
+# patch as flow/metal2.mk says.
+ifndef METAL_RESETS
 METAL_MAP_OPTIONS = --goal area --effort 4
 
 METAL_PATCH_INPUTS = scripts/metal_patch.py tools/metal.mk $(METAL_BASE_NETLIST) \
@@ -52,6 +55,7 @@ $(METAL_PATCH): $(METAL_PATCH_DIR)/inputs.sha256 $(METAL_SPARE_LIB)
 	    || { tail -n 20 $(METAL_PATCH_DIR)/mapped/$$module.log; exit 1; }; \
 	done
 	python3 scripts/metal_patch.py assemble --lib $(METAL_SPARE_LIB) --out $(METAL_PATCH_DIR) --patch $@
+endif
 
 metal-patch: $(METAL_PATCH)
 
