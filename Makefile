@@ -40,6 +40,14 @@ endif
 lanes2-%: FORCE
 	$(MAKE) --no-print-directory PRODUCT=lanes2 BUILD=$(BUILD)/lanes2 $*
 
+# METAL REVISION
+# METAL_REVISION=2 gives the metal targets metal revision 2's settings,
+# which `make metal2`, `make metal2-checks` and the other metal2 targets
+# below pass on.
+ifeq ($(METAL_REVISION),2)
+include flow/metal2.mk
+endif
+
 .PHONY: all synth equivalence bench clean FORCE
 all: synth
 
@@ -103,8 +111,10 @@ model-check:
 
 # The metal revision's testbench, coverage and mutants, on its changed RTL.
 # Its configuration names the updated kit's views, which are made first.
+METAL_FUNCTION_OUT ?= $(SIGNOFF_OUT)/metal-function
+
 metal-function: metal-sources kit-update $(ECO_BANNED_LIB)
-	signoff run $(METAL_SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/metal-function
+	signoff run $(METAL_SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(METAL_FUNCTION_OUT)
 
 # The kit's SRAM models print every access, so the four-state check runs
 # copies with the messages turned off.
@@ -220,7 +230,7 @@ eco-checks: eco
 # The metal revision's own checks: the spares that it used and left, the
 # layers that it changed, the scan shift through its chains and the changed
 # model's tests.
-METAL_SIGNOFF_CONFIG = signoff/$(DESIGN)_metal.toml
+METAL_SIGNOFF_CONFIG ?= signoff/$(DESIGN)_metal.toml
 METAL_SCAN_LOG_DIR = $(METAL_DIR)/layout/scan/
 
 metal-checks: metal
@@ -228,12 +238,22 @@ metal-checks: metal
 	for check in metal-layers metal-model-check; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory spares SPARES_DEF=$(METAL_DEF) SPARES_BASE=$(ECO_DEF) \
+	$(MAKE) --no-print-directory spares SPARES_DEF=$(METAL_DEF) SPARES_BASE=$(METAL_START_DEF) \
 	  || { echo "FAIL spares of the metal revision"; status=1; }; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(METAL_NETLIST) \
-	  SCAN_LOG_DIR=$(METAL_SCAN_LOG_DIR) SCAN_DIR=$(BUILD)/scan-metal \
+	  SCAN_LOG_DIR=$(METAL_SCAN_LOG_DIR) SCAN_DIR=$(BUILD)/scan-$(notdir $(METAL_DIR)) \
 	  || { echo "FAIL scan-shift of the metal netlist"; status=1; }; \
 	exit $$status
+
+# Metal revision 2's targets, each the metal target of the same name
+# with its settings (flow/metal2.mk).
+METAL2_TARGETS = metal2 metal2-sources metal2-synth metal2-patch metal2-patch-check metal2-patch-check-fault \
+  metal2-function metal2-checks metal2-views metal2-layers metal2-model-check
+
+$(METAL2_TARGETS): FORCE
+	$(MAKE) --no-print-directory METAL_REVISION=2 $(subst metal2,metal,$@)
+
+.PHONY: $(METAL2_TARGETS)
 
 # Every part runs even after one fails, and the target fails at the end.
 # The metal revision is built after the other two are signed off, so that
@@ -253,6 +273,12 @@ signoff: finish eco
 	  $(MAKE) --no-print-directory metal-checks || { echo "FAIL metal-checks"; status=1; }; \
 	else \
 	  echo "FAIL metal: the metal revision was not built"; status=1; \
+	fi; \
+	if $(MAKE) --no-print-directory metal2-sources metal2; then \
+	  signoff run signoff/$(DESIGN)_metal2.toml -v || status=1; \
+	  $(MAKE) --no-print-directory metal2-checks || { echo "FAIL metal2-checks"; status=1; }; \
+	else \
+	  echo "FAIL metal2: metal revision 2 was not built"; status=1; \
 	fi; \
 	$(MAKE) --no-print-directory lanes2-signoff || { echo "FAIL lanes2-signoff"; status=1; }; \
 	exit $$status
@@ -277,7 +303,7 @@ tools-present:
 # check, our own floorplan and scan checks, and the kit update's views with
 # the ECO and its count. The derivative's own list (flow/lanes2.mk) runs
 # beside it, each with its own log, and either failing fails the target.
-ci-main: tools-present model-check bench metal-model-check metal-function synth equivalence early own-checks layout-checks equivalence-final scan-shift xprop sram-slew kit-update-check eco-count
+ci-main: tools-present model-check bench metal-model-check metal-function metal2-function synth equivalence early own-checks layout-checks equivalence-final scan-shift xprop sram-slew kit-update-check eco-count
 
 ifneq ($(PRODUCT),lanes2)
 ci:

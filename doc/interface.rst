@@ -225,10 +225,11 @@ port has no AxPROT signals.
      - ID
      - RO
      - aclk
-     - 0x4C590100 (base), 0x4C590101 (metal revision 1), 0x4C590200
-       (two-lane derivative)
+     - 0x4C590100 (base), 0x4C590101 (metal revisions 1 and 2),
+       0x4C590200 (two-lane derivative)
      - block identifier and version, bits 15:8 the product (0x01 four
-       lanes, 0x02 two lanes), bits 7:0 the metal revision
+       lanes, 0x02 two lanes), bits 7:0 the metal revision (1 in metal
+       revision 2 as well)
    * - 0x024
      - SCRATCH
      - RW
@@ -249,8 +250,9 @@ hold in cycle 624(n+1) + 552 after phase 0 of slot 0, eight cycles before
 the pass starts, so a write takes effect for whole frames. Byte strobes select the
 bytes that a write changes, for registers and coefficients alike. The
 coefficients must be loaded before the canceller is enabled; they are kept
-through a clearing pass, through aresetn and through rst_n, whose
-synchronized assertion never cuts a macro access short.
+through a clearing pass, through aresetn and through rst_n. Resets gives
+the one case in which the base design and metal revision 1 lose a
+coefficient write.
 
 CLIPPED (metal revision 1) is set by an output sample whose I or Q half
 (tx_data[31:16] or tx_data[15:0]) is -32768 (0x8000) or 32767 (0x7FFF). It
@@ -379,6 +381,13 @@ under way when rst_n falls is answered OKAY or SLVERR depending on whether
 the clk domain took it before entering reset; either way the register reads
 its reset value afterwards. A read under way when rst_n falls is answered
 OKAY with the value from before the reset, or SLVERR with data 0.
+
+A COEF write answered OKAY has been written into the coefficients, and one
+answered SLVERR has not, whenever rst_n falls. The base design and metal
+revision 1 break this in one case: when the pin falls just after the clk
+edge before the one at which the clk domain takes the write, the write is
+answered OKAY and the word keeps its old value. Metal revision 2 and the
+two-lane derivative write it.
 
 These cycle rules assume aclk's edge inside the 0 to 0.6 ns window. A
 simulation without delays must give both clocks coincident edges, as the

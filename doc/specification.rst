@@ -1327,6 +1327,34 @@ four nets that cross more than a cluster's reach: the set term to the
 flag (1.3 mm), the low part's result, one group's "not all ones" and
 tx_word_full's output.
 
+Metal revision 2
+~~~~~~~~~~~~~~~~
+
+Metal revision 2 makes a coefficient write that is answered OKAY always
+reach the macro (interface, Resets). The clk domain acknowledges a COEF
+write at the edge that sets coef_we, u_analysis registers it into
+coef_write and coef_enable at the next edge, and the macro takes it at the
+edge after that. rst_n can enter the clk domain between the last two, and
+in the base design and metal revision 1 it clears coef_write and
+coef_enable there, so the macro never sees a write that the register port
+has already answered OKAY. In metal revision 2 those two registers have no
+reset. While rst_n is asserted coef_we is low and the clearing pass keeps
+u_analysis's clock running, so they are low one edge later, and a write
+that was acknowledged before the reset entered completes.
+
+The change is ``eco/metal2/rtl.patch`` and ``eco/metal2/tb.patch``,
+applied after metal revision 1's patches. ``make metal2`` runs the stages
+of ``make metal`` in ``build/metal2`` (``flow/metal2.mk``), starting from
+metal revision 1's routed database, whose base layers and change it keeps.
+The patch needs no mapping: ``scripts/metal_patch.py resets`` takes the
+registers that ``eco/metal2/resets.json`` names and moves each one's
+RESET_B to the tie-high net of the nearest spare cluster. The equivalence
+of the patched netlist with the changed RTL then shows that the list is
+complete. ID is not changed, so metal revision 2 reads 0x4C590101 like
+metal revision 1. ``signoff/longyan_ec_metal2.toml`` signs it off on the
+updated kit, with metal revision 1's DEF as the start of its [frozen]
+table, which also keeps the clock tree.
+
 
 Two-lane derivative
 -------------------
@@ -1336,7 +1364,7 @@ instead of 32, which covers 94 us of coupling instead of 187 us, for sites
 whose coupling paths are short. Ports, clocks, modes, port budgets,
 corners and targets are the four-lane design's, and so are the schedule
 and the register map except for ID. It is built from the same RTL and
-scripts, after the kit update and metal revision 1, and the four-lane
+scripts, after the kit update and metal revisions 1 and 2, and the four-lane
 design stays the main product, whose databases the derivative leaves as
 they are (``make base-compare``).
 
@@ -1345,10 +1373,11 @@ Sources and kit
 
 ``make lanes2-TARGET`` runs TARGET with the derivative's settings
 (``flow/lanes2.mk``) in ``build/lanes2``. Its sources are a copy of the
-four-lane RTL, testbench and model with metal revision 1's three patches
-and then the patches of ``lanes2/`` applied, so STATUS.CLIPPED is in its
-RTL from the start, with the compare taken before the tx port registers
-as in release 1.4.1. ``lanes2/rtl.patch`` sets the default of LANES to 2
+four-lane RTL, testbench and model with metal revision 1's three patches,
+metal revision 2's two and then the patches of ``lanes2/`` applied, so
+STATUS.CLIPPED and the coefficient port stage without reset are in its RTL
+from the start, with the compare taken before the tx port registers as in
+release 1.4.1. ``lanes2/rtl.patch`` sets the default of LANES to 2
 and ID to 0x4C590200 (bits 15:8 give the product, bits 7:0 the revision).
 ``lanes2/design.json`` describes the copy, and
 ``signoff/longyan_ec_lanes2.toml`` signs it off.

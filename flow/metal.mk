@@ -5,16 +5,18 @@
 # misses is repaired with more spares. No cell is added, removed, moved or resized, fill included,
 # and each stage checks that against the start.
 METAL_DIR ?= $(BUILD)/metal
+METAL_NAME ?= longyan_ec_metal
 METAL_LAYOUT_DIR = $(METAL_DIR)/layout
 METAL_PATCH ?= $(METAL_DIR)/patch/patch.json
 METAL_START_DB ?= $(ECO_DB)
+METAL_START_DEF ?= $(ECO_DEF)
 METAL_START_GDS ?= $(ECO_GDS)
 METAL_PREREQUISITES ?= $(ECO_DB) $(ECO_GDS) metal-patch
 
-METAL_DB = $(METAL_DIR)/longyan_ec_metal.odb
-METAL_DEF = $(METAL_DIR)/longyan_ec_metal.def
-METAL_NETLIST = $(METAL_DIR)/longyan_ec_metal.v
-METAL_GDS = $(METAL_DIR)/longyan_ec_metal.gds
+METAL_DB = $(METAL_DIR)/$(METAL_NAME).odb
+METAL_DEF = $(METAL_DIR)/$(METAL_NAME).def
+METAL_NETLIST = $(METAL_DIR)/$(METAL_NAME).v
+METAL_GDS = $(METAL_DIR)/$(METAL_NAME).gds
 
 # ROUTING SETTINGS
 # New nets are routed globally on the first of these layer ranges that
@@ -104,7 +106,7 @@ $(METAL_GDS): $(METAL_DEF) scripts/gds_pins.py
 
 # HAND-OFF VIEWS
 # Extracted and timed on the updated kit, as for the kit update ECO.
-VIEWS_METAL = VIEWS_NAME=longyan_ec_metal \
+VIEWS_METAL = VIEWS_NAME=$(METAL_NAME) \
   VIEWS_DB_ODB=$(METAL_DB) VIEWS_DB_DEF=$(METAL_DEF) VIEWS_NETLIST=$(METAL_NETLIST) VIEWS_GDS=$(METAL_GDS) \
   VIEWS_RCX_DIR=$(KIT_UPDATE_DIR)/rcx VIEWS_CELL_LIB_DIR=$(KIT_UPDATE_DIR)/lib
 
@@ -113,7 +115,7 @@ metal-views: $(METAL_DB) $(METAL_NETLIST) $(METAL_GDS) $(KIT_UPDATE_VIEWS)
 
 # LAYERS
 # The metal and via layers on which the metal revision's GDS differs from
-# the kit update ECO's.
+# the database that it starts from.
 # Only the cut from li1 up and met1 to met4 with their vias may change: the
 # cells, fill and li1 below, and via4 and met5 above, stay as they are.
 METAL_LAYERS_ALLOWED = mcon.drawing met1.drawing via.drawing met2.drawing via2.drawing \

@@ -747,6 +747,27 @@ foreach index [lsort -integer [dict keys $chosen]] {
 }
 close $table
 
+# A pin tied off takes the tie cell of the nearest cluster.
+proc nearest_tie {inst level} {
+  set best "NULL"
+  set best_distance 0
+  foreach tie [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_c([0-9]+)_tie$} [$tie getName] -> cluster]} {
+      continue
+    }
+    set gap [distance [center $tie] [center $inst]]
+    if {$best eq "NULL" || $gap < $best_distance} {
+      set best [[ord::get_db_block] findNet "spare_c${cluster}_$level"]
+      set best_distance $gap
+    }
+  }
+  if {$best eq "NULL"} {
+    error "METAL edit: no tie cell for [$inst getName]"
+  }
+  puts [format "METAL edit: [$inst getName] takes [$best getName], %.0f um away" [um $best_distance]]
+  return $best
+}
+
 foreach entry $reconnects {
   set inst [find_inst [dict get $entry instance]]
   set iterm [$inst findITerm [dict get $entry pin]]
@@ -754,7 +775,11 @@ foreach entry $reconnects {
   if {$old eq "NULL" || $old ne [find_net [dict get $entry old_net]]} {
     error "METAL edit: [dict get $entry instance]/[dict get $entry pin] is not on [dict get $entry old_net]"
   }
-  move_pin $iterm [patch_net [dict get $entry net]]
+  switch -- [dict get $entry net] {
+    0 { move_pin $iterm [nearest_tie $inst lo] }
+    1 { move_pin $iterm [nearest_tie $inst hi] }
+    default { move_pin $iterm [patch_net [dict get $entry net]] }
+  }
 }
 
 # SPARE FLOPS' CLOCK AND CHAIN

@@ -33,6 +33,15 @@ proc chain_flops {chain} {
       set net [[$inst findITerm A] getNet]
     } elseif {[single_input $master]} {
       set net [[$inst getFirstInput] getNet]
+    } elseif {[regexp {^spare_c[0-9]+_dff_} [$inst getName]]} {
+      # A spare flop that an earlier revision used shifts through the
+      # spare mux2 ahead of its D, whose A1 carries the chain.
+      set mux [driver [[$inst findITerm D] getNet]]
+      if {$mux eq "NULL" || [string match *dbBTerm* $mux] || [[$mux getInst] findITerm A1] eq "NULL"} {
+        error "METAL scan: chain $chain passes [$inst getName], which has no scan mux"
+      }
+      lappend flops $inst
+      set net [[[$mux getInst] findITerm A1] getNet]
     } else {
       error "METAL scan: chain $chain passes [$inst getName]"
     }

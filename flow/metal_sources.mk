@@ -4,12 +4,12 @@
 # they are. The copy is made again only when a source or a patch changes.
 METAL_DIR ?= $(BUILD)/metal
 METAL_SRC = $(METAL_DIR)/src
-METAL_PATCHES = eco/metal/rtl.patch eco/metal/tb.patch eco/metal/model.patch
+METAL_PATCHES ?= eco/metal/rtl.patch eco/metal/tb.patch eco/metal/model.patch
 
 # Registers whose new logic is mapped by hand onto spare clusters, and
 # those mappings. Every other change is mapped by synthesis.
 METAL_FORMS ?= eco/metal/forms.json
-METAL_FORM_FILES = $(shell python3 -c 'import json; print(*(form["file"] for form in json.load(open("$(METAL_FORMS)"))["forms"].values()))')
+METAL_FORM_FILES = $(if $(METAL_FORMS),$(shell python3 -c 'import json; print(*(form["file"] for form in json.load(open("$(METAL_FORMS)"))["forms"].values()))'))
 
 # The model's tests read the vectors beside it, so tests/cases is copied too.
 METAL_COPIED = $(shell find rtl tb model tests/cases -type f ! -path '*/__pycache__/*' | LC_ALL=C sort)

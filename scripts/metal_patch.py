@@ -1467,6 +1467,58 @@ def assemble(arguments):
         print(f"metal_patch:   {item['register']}: {item['change']}, {item['form']}, {item['gates']} gates")
 
 
+# RESETS TAKEN OFF
+# A register that loses its asynchronous clear keeps its cell, whose
+# RESET_B moves to logic 1, so the patch holds reconnections alone.
+
+def resets(arguments):
+    with open(arguments.registers) as handle:
+        names = json.load(handle)["registers"]
+    if not names:
+        sys.exit(f"metal_patch: {arguments.registers} names no register")
+    cells = read_liberty(arguments.lib)
+    netlist = Netlist(arguments.base)
+    flops = defaultdict(list)
+    for instance in netlist.instances:
+        cell = cells.get(instance.master)
+        if cell is None:
+            sys.exit(f"metal_patch: no library has {instance.master}")
+        if cell.next_state is not None and not cell.latch and not SPARE.match(instance.name):
+            flops[register_name(instance.name)].append(instance)
+
+    reconnect, record = [], []
+    for name in names:
+        found = flops.get(name, [])
+        if len(found) != 1:
+            sys.exit(f"metal_patch: {arguments.base} has {len(found)} registers named {name}")
+        instance = found[0]
+        clear = cells[instance.master].clear
+        if clear is None or variables(parse_function(clear)) != ["RESET_B"] or not instance.pins.get("RESET_B"):
+            sys.exit(f"metal_patch: {name} ({instance.master}) has no clear on RESET_B")
+        old_net = instance.pins["RESET_B"][0]
+        if old_net.startswith("1'b"):
+            sys.exit(f"metal_patch: {name} has RESET_B tied to {old_net} already")
+        reconnect.append({"instance": instance.name, "pin": "RESET_B", "old_net": old_net, "net": "1"})
+        record.append({"register": name, "change": "reset", "form": "RESET_B tied high", "gates": 0})
+
+    patch = {
+        "format": 1,
+        "design": "longyan_ec",
+        "base": arguments.base,
+        "kinds": dict(KINDS, **{FLOP_KIND: FLOP_MASTER}),
+        "nets": [],
+        "gates": [],
+        "reconnect": reconnect,
+        "flops": [],
+        "registers": record,
+        "clusters": {},
+    }
+    with open(arguments.patch, "w") as handle:
+        json.dump(patch, handle, indent=1)
+    for entry in reconnect:
+        print(f"metal_patch: {entry['instance']}/RESET_B from {entry['old_net']} to logic 1")
+
+
 # APPLYING A PATCH TO A NETLIST
 
 SPARE = re.compile(r"spare_c(\d+)_([a-z0-9]+)_(\d+)$")
@@ -1603,9 +1655,17 @@ def apply_patch(arguments):
 
 
 def damage(arguments):
-    """A wrong patch: two unlike inputs of one gate swapped."""
+    """A wrong patch: two unlike inputs of one gate swapped, or in a patch
+    without gates the first pin tied to a constant tied to the other one."""
     with open(arguments.patch) as handle:
         patch = json.load(handle)
+    tied = [change for change in patch["reconnect"] if change["net"] in ("0", "1")]
+    if not patch["gates"] and tied:
+        tied[0]["net"] = "0" if tied[0]["net"] == "1" else "1"
+        print(f"metal_patch: {tied[0]['instance']}/{tied[0]['pin']} tied to {tied[0]['net']} instead")
+        with open(arguments.out, "w") as handle:
+            json.dump(patch, handle, indent=1)
+        return
     unlike = {"a21oi": ("A1", "B1"), "o21ai": ("A1", "B1"), "mux2": ("S", "A0")}
     for gate in patch["gates"]:
         pair = unlike.get(gate["kind"])
@@ -1640,6 +1700,12 @@ def main():
     command.add_argument("--out", required=True)
     command.add_argument("--patch", required=True)
 
+    command = commands.add_parser("resets")
+    command.add_argument("--base", required=True)
+    command.add_argument("--registers", required=True)
+    command.add_argument("--lib", action="append", required=True)
+    command.add_argument("--patch", required=True)
+
     command = commands.add_parser("apply")
     command.add_argument("--netlist", required=True)
     command.add_argument("--patch", required=True)
@@ -1656,6 +1722,8 @@ def main():
         derive(arguments)
     elif arguments.command == "assemble":
         assemble(arguments)
+    elif arguments.command == "resets":
+        resets(arguments)
     elif arguments.command == "apply":
         apply_patch(arguments)
     else:

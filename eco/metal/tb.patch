@@ -60,7 +60,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  .. list-table::
     :header-rows: 1
-@@ -177,7 +206,8 @@
+@@ -318,7 +347,8 @@
  The RTL's assertions wait for the first reset of their unit, because a
  random start state breaks their invariants before it. From a random
  two-state start of the block (the simulator's random mode, seeds 1 to 8),
@@ -70,10 +70,10 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Four-state reset check
  ----------------------
-@@ -206,10 +236,25 @@
- - The coefficients are reloaded after every rst_n, because the document
-   says they are kept through a clearing pass and aresetn but not through
-   rst_n.
+@@ -346,10 +376,25 @@
+ - A MU write cut by aresetn may leave the old or the new value.
+ - Most runs load the coefficients again after every rst_n, although the
+   interface keeps them through it. reset_clk relies on them being kept.
 +- A read captures STATUS at some edge between the one that takes it and
 +  the one that answers it, which the interface does not fix. CLIPPED sets
 +  at the edge after a full-scale sample, so a read that spans that edge

@@ -1,0 +1,6 @@
+{
+  "registers": [
+    "u_analysis.coef_write",
+    "u_analysis.coef_enable"
+  ]
+}
