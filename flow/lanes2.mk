@@ -1,6 +1,6 @@
 # TWO-LANE DERIVATIVE
-# longyan_ec_lanes2 is the same RTL at LANES = 2 with metal revision 1's
-# change folded in and an ID of its own. It is built on the updated kit from
+# longyan_ec_lanes2 is the same RTL at LANES = 2 with the changes of metal
+# revisions 1 and 2 folded in and an ID of its own. It is built on the updated kit from
 # synthesis on, so no ECO follows it. `make lanes2-TARGET` runs TARGET with
 # these settings in build/lanes2, which keeps every four-lane path as it is.
 LANES = 2

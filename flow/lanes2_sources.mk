@@ -1,10 +1,10 @@
 # DERIVATIVE SOURCES
-# The derivative's RTL, bench and model are the four-lane ones with metal
-# revision 1's patches and then the patches of lanes2/ applied to a copy, so
-# rtl/, tb/ and model/ stay as they are.
+# The derivative's RTL, bench and model are the four-lane ones with the
+# patches of metal revisions 1 and 2 and then those of lanes2/ applied to a
+# copy, so rtl/, tb/ and model/ stay as they are.
 LANES2_SRC = $(BUILD)/src
 LANES2_PATCHES = eco/metal/rtl.patch eco/metal/tb.patch eco/metal/model.patch \
-  $(wildcard lanes2/*.patch)
+  eco/metal2/rtl.patch eco/metal2/tb.patch $(wildcard lanes2/*.patch)
 LANES2_COPIED = $(shell find rtl tb model tests/cases -type f ! -path '*/__pycache__/*' ! -path 'tests/cases/lanes2/*' | LC_ALL=C sort)
 LANES2_PATCH_OPTIONS = -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch
 

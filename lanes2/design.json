@@ -68,7 +68,7 @@
       "+test=reset_clk",
       "+test=reset_axi",
       "+test=reset_both +seed=7",
-      "+test=reset_both +seed=2",
+      "+test=coef_reset",
       "+test=regs",
       "+test=clear",
       "+test=clipped"
