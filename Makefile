@@ -248,7 +248,7 @@ metal-checks: metal
 # Metal revision 2's targets, each the metal target of the same name
 # with its settings (flow/metal2.mk).
 METAL2_TARGETS = metal2 metal2-sources metal2-synth metal2-patch metal2-patch-check metal2-patch-check-fault \
-  metal2-function metal2-checks metal2-views metal2-layers metal2-model-check
+  metal2-function metal2-checks metal2-views metal2-layers metal2-model-check metal2-picture
 
 $(METAL2_TARGETS): FORCE
 	$(MAKE) --no-print-directory METAL_REVISION=2 $(subst metal2,metal,$@)

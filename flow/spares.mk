@@ -51,8 +51,9 @@ spares-fault: | $(filter %.lef,$(LAYOUT_SRAM_VIEWS))
 # The spare clusters (grey), the spares that the metal revision uses (red)
 # and the wires of the nets whose pins it changed (blue), over the die and
 # the SRAMs. METAL_DEF, the metal revision's DEF, is set in flow/metal.mk.
-# Used spares and changed nets are found against the kit update's DEF.
-METAL_BASE_DEF ?= $(ECO_DEF)
+# Used spares and changed nets are found against the DEF that the
+# revision starts from.
+METAL_BASE_DEF ?= $(METAL_START_DEF)
 METAL_PICTURE ?= $(METAL_DIR)/metal-changes.png
 
 metal-picture: | $(filter %.lef,$(LAYOUT_SRAM_VIEWS))
