@@ -800,10 +800,10 @@ which no changed file after 38562d7 feeds.
        flops, at the plan's 1.5 mm limit, and the mouth of gap 3/4 is at
        100.7% of its vertical tracks.
      - minor
-     - None for this build: setup is +0.451 ns at ss. The specification
-       states the positions and the guide to judge first if margin is
-       needed.
-     - sign-off slack (run 32), routing budget (run 31)
+     - None for this build: setup is +0.329 ns at ss (+0.451 ns in run
+       32). The specification states the positions and the guide to
+       judge first if margin is needed.
+     - sign-off slack (runs 32 and 34), routing budget (run 31)
    * - DR-D8
      - The flow prints hold at ss only after routing (+0.512 ns), while
        sign-off finds +0.021 ns at ff on the clk to aclk crossing, less
@@ -812,8 +812,9 @@ which no changed file after 38562d7 feeds.
      - minor
      - Open: the route repair should report and repair hold at ff. Hold
        repair without the two banned delay cells used buf_1,
-       dlygate4sd2_1, dlygate4sd3_1 and clkdlybuf4s cells.
-     - sign-off hold at ff (run 32)
+       dlygate4sd2_1, dlygate4sd3_1 and clkdlybuf4s cells. The layout of
+       run 34 gives +0.062 ns at ff on the same crossing.
+     - sign-off hold at ff (runs 32 and 34)
    * - DR-D9
      - Run 32 gave the floorplan check's 38.2% as a figure on the placed
        rows; it is over the core less the SRAMs and their keep-outs.

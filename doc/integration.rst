@@ -362,8 +362,8 @@ against the frozen design's 213.1 mW. The ECO's own repair reads its
 timing on the router's extraction, on which its summary gives setup
 +0.189 ns at ss.
 
-Spare cells and metal revision 1
---------------------------------
+Spare cells and metal revisions
+-------------------------------
 
 Both databases hold 97 clusters of spare cells (1,261 cells, 10,559 um2,
 1.25% of the placed cells), so that a later change of function costs the
@@ -373,7 +373,7 @@ their outputs are open, so they draw leakage only, and their flops'
 clocks are tied off. ``make spares`` reports them.
 
 Metal revision 1 (``longyan_ec_metal``) is made on the kit-update
-database and is the one the chip is built from. It adds STATUS.CLIPPED
+database. It adds STATUS.CLIPPED
 and reads ID 0x4C590101 (interface, Register map). It changes no cell,
 fill, pin, port, strap or outline of the kit-update database, only wires
 and vias from mcon to met4, so the chip needs no change at the boundary:
@@ -389,6 +389,19 @@ the port budgets, with the port registers' skew at 0.073 ns. Its compare
 and flag stand in spare clusters round the tx port registers and beside
 the register block; tx_valid's register gains one gate 33 um away, and
 no other port register gains a load.
+
+Metal revision 2 (``longyan_ec_metal2``) is made on metal revision 1 and
+is the one the chip is built from. A COEF write answered OKAY then always
+reaches the coefficients, also when rst_n falls during it (interface,
+Resets); the frozen design, the kit-update database and metal revision 1
+can lose one such write. It ties the reset pins of two registers to spare
+tie cells, changes met1, via, met2, via2 and met3 and nothing else, and
+reads the same ID as metal revision 1. Pins, supplies, clocks and budgets
+hold as they are. ``make metal2-views`` writes its views into
+``build/handoff/longyan_ec_metal2``. Its whole sign-off (run 34) gives
+SIGNOFF OPEN on the outline alone, with the figures of metal revision 1:
+setup at ss +0.362 ns, hold at ff +0.137 ns, power 215.1 mW, IR drop
+0.119% and port skew 0.073 ns.
 
 Two-lane derivative
 -------------------
@@ -409,7 +422,7 @@ differs at the boundary:
      - 32, 187 us
      - 16, 94 us
    * - ID register
-     - 0x4C590100, 0x4C590101 after metal revision 1
+     - 0x4C590100, 0x4C590101 after metal revisions 1 and 2
      - 0x4C590200 (STATUS.CLIPPED present)
    * - Die
      - 2949.52 x 1963.84 um (5.792 mm2)
@@ -420,7 +433,7 @@ differs at the boundary:
    * - West pins (met3)
      - 700.74 to 1282.14 um
      - 678.98 to 1033.94 um: ref_data and ref_valid from 678.98 to
-       959.14, clk at 944.18, rx_valid at 999.94, rx_data from 1001.98 to
+       999.94, clk at 965.94, rx_valid at 1001.98, rx_data from 1000.62 to
        1033.94
    * - North pins (met2)
      - 954.73 to 1498.91 um
@@ -428,11 +441,11 @@ differs at the boundary:
        um, the read channels from 1466.25 to 1575.73 um
    * - East pins (met3)
      - 1260.38 to 1282.14 um
-     - tx_valid at 976.82, tx_data from 991.78 to 1012.86 um
+     - tx_valid at 992.46, tx_data from 968.66 to 1012.86 um
    * - South pins (met2)
      - 465.75 to 2400.05 um
-     - rst_n, aresetn, scan_en and scan_mode from 1012.23 to 1049.49 um,
-       scan_in and scan_out from 422.51 to 2531.15 um
+     - rst_n, aresetn, scan_en and scan_mode from 965.31 to 1019.13 um,
+       scan_in and scan_out from 422.51 to 2516.43 um
 
 ``make lanes2-views`` writes its views, named longyan_ec_lanes2, into
 ``build/lanes2/handoff/longyan_ec_lanes2``: GDS, LEF, netlist, SPEF and
@@ -442,8 +455,12 @@ which give every pin's position. Its supply pins are met5 straps every
 13.6 um across the die, as above. Every placed logic cell stands within
 190 um of a full spare cluster (114 clusters, 1,482 cells).
 
-The derivative's whole sign-off (run 32) gives setup at ss +0.451 ns,
-hold at ff +0.021 ns, the port budgets with the port registers' skew at
-0.193 ns at ss, clk's mean insertion delay 3.11 ns at ss and 1.17 ns at
-ff, power 161 mW on the workload and an IR drop of 0.095%. Its outline
-goal is open, as the specification explains under Two-lane derivative.
+The derivative carries metal revision 2's change in its RTL and was laid
+out again for it (run 34). The placer sets its pins within fixed regions,
+so their positions on the west, east and south edges differ from release
+1.5's, and a chip must take the new LEF and pin table. Its whole sign-off
+gives setup at ss +0.329 ns, hold at ff +0.062 ns, the port budgets with
+the port registers' skew at 0.173 ns at ss, clk's mean insertion delay
+3.23 ns at ss and 1.22 ns at ff, power 162 mW on the workload and an IR
+drop of 0.110%. Its outline goal is open, as the specification explains
+under Two-lane derivative.

@@ -1542,21 +1542,23 @@ latches in one of them.
 
 Spare clusters follow the spare-cell plan. The derivative's target is
 every logic cell within 190 um of a full cluster. At a reach of 155 um
-the layout holds 114 clusters (1,482 cells, 1.95% of the placed cells)
-and the farthest logic cell is 160.8 um from a full one (run 32). A reach
+the layout holds 114 clusters (1,482 cells, 1.93% of the placed cells)
+and the farthest logic cell is 157.0 um from a full one (run 34). A reach
 of 175 um gave 86 clusters (1.55%) and 175.8 um on a trial layout. We
-keep 155 um, which the derivative was signed off at, for its 29 um of
+keep 155 um, which the derivative was signed off at, for its 33 um of
 margin. A cluster covers at most 2 x 190^2 um2, 0.072 mm2, so the core
 needs at least 60 clusters, 1.0% of the cells, before the gaps and
 strips add their own: the plan's "about 1%" is a lower bound here.
 
-The lane logic stands about one column west of its memories: lane 0
-round x = 756 um, under coef and fft_a, and lane 1 round x = 1,294 um,
-under lane 0's memories. Lane 1's history read data therefore runs up to
-1.5 mm from its capture flops (1,232 um for the median bit), at the
-plan's limit for a signal without a register of its own, and the mouth
-of gap 3/4 where that bus turns west is at 100.7% of its vertical tracks
-at global route (design review DR-D7). Sign-off's setup is +0.451 ns at
-ss, so no guide was added. Should a change need margin there, a guide
+The lane logic stands about one column west of its memories. On release
+1.5's layout lane 0 stood round x = 756 um, under coef and fft_a, and
+lane 1 round x = 1,294 um, under lane 0's memories, so lane 1's history
+read data ran up to 1.5 mm from its capture flops (1,232 um for the
+median bit), at the plan's limit for a signal without a register of its
+own, and the mouth of gap 3/4 where that bus turns west was at 100.7% of
+its vertical tracks at global route (design review DR-D7). On run 34's
+layout the median x of the lanes' cells is 759 um and 1,403 um; the
+lengths and the gap's use were not measured again. Sign-off's setup is
++0.329 ns at ss, so no guide was added. Should a change need margin there, a guide
 for lane 1 between gaps 2/3 and 3/4, with u_norm east of it, would be
 judged at global route first.

@@ -166,7 +166,7 @@ The adopted build in ``build/lanes2`` (spares at a reach of 155 um)
 routes with 890 tracks of global-route overflow, 0 router and 0 antenna
 violations, and setup +0.261 ns, hold +0.512 ns at ss in the route
 repair, on flow extraction with the updated rules
-(``31-congestion-4p40.png``, ``routed-lanes2.png``)::
+(``31-congestion-4p40.png``, ``31-routed-lanes2.png``)::
 
     Route repair, round 1: 0 slew, 0 capacitance, 0 fanout violations; setup 0.261 ns, hold 0.512 ns at ss
     [INFO DRT-0199]   Number of violations = 0.

@@ -67,16 +67,20 @@ Each run that decided something has a short record here.
 - ``31-derivative-floorplan.rst``: the two-lane derivative's
   arrangements judged at global route at the 56% outline and above, the
   adopted one at 4.402 mm2 (``31-congestion-3p87.png``,
-  ``31-congestion-4p40.png``, ``routed-lanes2.png``)
+  ``31-congestion-4p40.png``, ``31-routed-lanes2.png``)
 - ``32-derivative-signoff.rst``: the derivative's whole sign-off, our own
   checks on it, and the four-lane databases held to release 1.4.1's
 - ``33-release-1-5.rst``: release 1.5, ``make signoff`` and ``signoff run
   --release`` from a clean checkout with the four configurations, the
   base layers against release 1.4.1's, and CI
+- ``34-coefficient-write.rst``: a COEF write lost to rst_n, metal
+  revision 2 on metal revision 1's database and its whole sign-off
+  (``34-metal2-changes.png``: the changed nets), and the derivative laid
+  out again with the mend and signed off (``routed-lanes2.png``)
 - ``signoff.csv``: the figures of run 26's build (``longyan_ec`` and
   ``longyan_ec_eco``), of run 29's edit 7 (``longyan_ec_metal``) and of
-  run 32 (``longyan_ec_lanes2``), written by the sign-off command
-  (``--record``)
+  run 34 (``longyan_ec_metal2`` and ``longyan_ec_lanes2``), written by the
+  sign-off command (``--record``)
 
 RTL freeze
 ----------

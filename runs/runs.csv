@@ -83,3 +83,5 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 33,2026-12-26,eco signoff (clean clone),0.363,0,0.138,,0,1028488,d70b631
 33,2026-12-26,metal revision signoff (clean clone),0.362,0,0.137,,0,1028488,d70b631
 33,2026-12-26,derivative signoff (clean clone),0.451,0,0.021,,0,770278,d70b631
+34,2026-12-26,metal revision 2 signoff (build of 38cdc1f),0.362,0,0.137,,0,1028488,38cdc1f
+34,2026-12-26,derivative signoff (build of fc18abb),0.329,0,0.062,2218,0,768048,fc18abb

@@ -38,19 +38,19 @@ longyan_ec_lanes2,bench_cancellation_db,15
 longyan_ec_lanes2,bench_cycles,42686
 longyan_ec_lanes2,bench_latency_cycles,8112
 longyan_ec_lanes2,bench_output_interval_cycles,13
-longyan_ec_lanes2,cell_area_um2,770278
+longyan_ec_lanes2,cell_area_um2,768048
 longyan_ec_lanes2,core_area_um2,4.35566e+06
 longyan_ec_lanes2,die_area_um2,4.40241e+06
-longyan_ec_lanes2,excepted_endpoints,1280
+longyan_ec_lanes2,excepted_endpoints,1276
 longyan_ec_lanes2,exceptions,5
-longyan_ec_lanes2,hold_slack_ns,0.020888
+longyan_ec_lanes2,hold_slack_ns,0.061851
 longyan_ec_lanes2,max_delays_ns,28.167
 longyan_ec_lanes2,period_ns,9.389
-longyan_ec_lanes2,power_mw,160.969
-longyan_ec_lanes2,setup_slack_ns,0.451212
-longyan_ec_lanes2,synth_cells,57459
-longyan_ec_lanes2,timed_endpoints,49224
-longyan_ec_lanes2,wire_length_um,3.67687e+06
+longyan_ec_lanes2,power_mw,161.825
+longyan_ec_lanes2,setup_slack_ns,0.329034
+longyan_ec_lanes2,synth_cells,57343
+longyan_ec_lanes2,timed_endpoints,49220
+longyan_ec_lanes2,wire_length_um,3.6432e+06
 longyan_ec_metal,bench_cancellation_db,18.72
 longyan_ec_metal,bench_cycles,42686
 longyan_ec_metal,bench_latency_cycles,8112
@@ -68,3 +68,20 @@ longyan_ec_metal,setup_slack_ns,0.361003
 longyan_ec_metal,synth_cells,83967
 longyan_ec_metal,timed_endpoints,62782
 longyan_ec_metal,wire_length_um,4.90624e+06
+longyan_ec_metal2,bench_cancellation_db,18.72
+longyan_ec_metal2,bench_cycles,42686
+longyan_ec_metal2,bench_latency_cycles,8112
+longyan_ec_metal2,bench_output_interval_cycles,13
+longyan_ec_metal2,cell_area_um2,1.02849e+06
+longyan_ec_metal2,core_area_um2,5.73873e+06
+longyan_ec_metal2,die_area_um2,5.79239e+06
+longyan_ec_metal2,excepted_endpoints,1394
+longyan_ec_metal2,exceptions,5
+longyan_ec_metal2,hold_slack_ns,0.137337
+longyan_ec_metal2,max_delays_ns,28.167
+longyan_ec_metal2,period_ns,9.389
+longyan_ec_metal2,power_mw,215.119
+longyan_ec_metal2,setup_slack_ns,0.36153
+longyan_ec_metal2,synth_cells,83281
+longyan_ec_metal2,timed_endpoints,62778
+longyan_ec_metal2,wire_length_um,4.90472e+06

@@ -60,7 +60,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  .. list-table::
     :header-rows: 1
-@@ -318,7 +347,8 @@
+@@ -319,7 +348,8 @@
  The RTL's assertions wait for the first reset of their unit, because a
  random start state breaks their invariants before it. From a random
  two-state start of the block (the simulator's random mode, seeds 1 to 8),
@@ -70,7 +70,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Four-state reset check
  ----------------------
-@@ -346,10 +376,25 @@
+@@ -347,10 +377,25 @@
  - A MU write cut by aresetn may leave the old or the new value.
  - Most runs load the coefficients again after every rst_n, although the
    interface keeps them through it. reset_clk relies on them being kept.

@@ -88,7 +88,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The derivative's cases have the four-lane inputs, settings and
  coefficients, and only their expected outputs differ. The impulse case
-@@ -305,8 +348,10 @@
+@@ -306,8 +349,10 @@
  reaches 15.00 dB after the case's 150 frames, against 18.72 dB at 32 taps.
  
  From a random two-state start of the block (seeds 1 to 8), all twelve runs
@@ -101,7 +101,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The survivors of the default draw (``enable_prev``, ``acc_valid`` as the
  enable of ``error_im``, ``send_position == 63`` and ``frame_cnt[2]``) and
-@@ -348,7 +393,9 @@
+@@ -349,7 +394,9 @@
  random start state breaks their invariants before it. From a random
  two-state start of the block (the simulator's random mode, seeds 1 to 8),
  all eleven runs pass and exit 0, 88 runs in all. The clipped run passes
@@ -112,7 +112,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Four-state reset check
  ----------------------
-@@ -375,7 +422,13 @@
+@@ -376,7 +423,13 @@
    it has applied is reset.
  - A MU write cut by aresetn may leave the old or the new value.
  - Most runs load the coefficients again after every rst_n, although the
@@ -127,7 +127,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  - A read captures STATUS at some edge between the one that takes it and
    the one that answers it, which the interface does not fix. CLIPPED sets
    at the edge after a full-scale sample, so a read that spans that edge
-@@ -394,6 +447,9 @@
+@@ -395,6 +448,9 @@
    sample left. A flag on which the set wins passes it.
  - CLIPPED set one cycle late. Seeing it would need the capture edge of a
    register read, which the interface does not give.
